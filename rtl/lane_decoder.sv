@@ -1,0 +1,572 @@
+module lane_decoder #(
+  parameter int STACK_DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic [1:0]   lane_number,
+  input  logic         beat_valid,
+  input  logic [127:0] beat_data,
+  input  logic         beat_last,
+  input  logic [4:0]   beat_count,
+  input  logic         beat_bad,
+  output logic         beat_ready,
+  input  logic         flushing,
+  output logic         lookup_valid,
+  output logic [63:0]  lookup_id,
+  input  logic         lookup_hold,
+  input  logic         result_valid,
+  input  logic         result_hit,
+  input  logic [6:0]   result_column,
+  output logic         record_valid,
+  output logic [191:0] record_data,
+  output logic [1:0]   record_units,
+  input  logic         record_ready,
+  input  logic         format_msgpack,
+  output logic         count_document,
+  output logic         count_error,
+  output logic         count_flush,
+  output logic [15:0]  key_delay,
+  input  logic         key_delay_clear
+);
+
+  localparam logic [3:0] CLASS_TAG = 4'd8;
+  localparam logic [3:0] KIND_END = 4'd8;
+  localparam logic [3:0] KIND_FLUSHED = 4'd9;
+
+  // lane stall
+  logic stall;
+  logic advance;
+  logic nearly_full;
+  logic has_room;
+  logic flushed_pending;
+
+  assign stall = lookup_hold || nearly_full || flushed_pending;
+  assign advance = !stall;
+
+  // window
+  logic         skip_document;
+  logic         step_valid;
+  logic         step_head;
+  logic [3:0]   step_class;
+  logic [63:0]  step_argument;
+  logic [3:0]   step_float_bytes;
+  logic [127:0] step_bytes;
+  logic [15:0]  step_item_mask;
+  logic [15:0]  step_payload_mask;
+  logic [5:0]   step_item_offset;
+  logic         step_item_end;
+  logic         step_document_start;
+  logic         step_document_end;
+  logic         step_error;
+  logic [7:0]   step_head_age;
+  logic [15:0]  step_tail_mask;
+  logic         step_tail_end;
+  logic [5:0]   step_tail_offset;
+  logic [15:0]  step_tail_payload_mask;
+
+  lane_window u_window (
+    .clk                    (clk),
+    .reset                  (reset),
+    .stall                  (stall),
+    .skip_document          (skip_document),
+    .format_msgpack         (format_msgpack),
+    .flushing               (flushing),
+    .beat_valid             (beat_valid),
+    .beat_data              (beat_data),
+    .beat_last              (beat_last),
+    .beat_count             (beat_count),
+    .beat_bad               (beat_bad),
+    .beat_ready             (beat_ready),
+    .step_valid             (step_valid),
+    .step_head              (step_head),
+    .step_class             (step_class),
+    .step_argument          (step_argument),
+    .step_float_bytes       (step_float_bytes),
+    .step_bytes             (step_bytes),
+    .step_item_mask         (step_item_mask),
+    .step_payload_mask      (step_payload_mask),
+    .step_item_offset       (step_item_offset),
+    .step_item_end          (step_item_end),
+    .step_document_start    (step_document_start),
+    .step_document_end      (step_document_end),
+    .step_error             (step_error),
+    .step_head_age          (step_head_age),
+    .step_tail_mask         (step_tail_mask),
+    .step_tail_end          (step_tail_end),
+    .step_tail_offset       (step_tail_offset),
+    .step_tail_payload_mask (step_tail_payload_mask)
+  );
+
+  // taken steps
+  // The window shows a step for one cycle only, but keeps its fields while it
+  // is stalled, so a step that meets a stall is remembered here and taken
+  // once the stall ends.
+  logic step_pending;
+  logic take;
+  logic skipping;
+  logic active;
+  logic document_end;
+
+  assign take = (step_valid || step_pending) && advance && !flushing;
+  assign active = take && !skipping;
+  assign document_end = take && step_document_end;
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing) begin
+      step_pending <= 1'b0;
+    end else begin
+      step_pending <= (step_valid || step_pending) && stall;
+    end
+  end
+
+  // item step
+  logic                   head;
+  logic                   head_counted;
+  logic                   role_top;
+  logic                   role_key;
+  logic                   role_value;
+  logic                   role_element;
+  logic                   head_error;
+  logic                   unfinished;
+  logic                   push;
+  logic [STACK_DEPTH-1:0] top_level;
+  logic [STACK_DEPTH-1:0] push_level;
+  logic [STACK_DEPTH-1:0] path_write;
+  logic [63:0]            path_write_data;
+  logic [STACK_DEPTH-1:0] read_level;
+  logic [63:0]            path_read_data;
+
+  assign head = active && step_head;
+  assign head_counted = head && step_class != CLASS_TAG;
+
+  item_stack #(
+    .STACK_DEPTH (STACK_DEPTH)
+  ) u_stack (
+    .clk             (clk),
+    .reset           (reset),
+    .test_enable     (test_enable),
+    .clear           (flushing || document_end),
+    .head_valid      (head_counted),
+    .head_class      (step_class),
+    .head_count      (step_argument[31:0]),
+    .head_count_zero (step_argument[31:0] == 32'd0),
+    .head_count_one  (step_argument[31:0] == 32'd1),
+    .role_top        (role_top),
+    .role_key        (role_key),
+    .role_value      (role_value),
+    .role_element    (role_element),
+    .head_error      (head_error),
+    .unfinished      (unfinished),
+    .push            (push),
+    .top_level       (top_level),
+    .push_level      (push_level),
+    .path_write      (path_write),
+    .path_write_data (path_write_data),
+    .path_read       (read_level),
+    .path_read_data  (path_read_data)
+  );
+
+  // head roles
+  logic head_string;
+  logic head_good;
+  logic head_key;
+  logic head_record;
+  logic head_discard;
+  logic own_lookup;
+
+  assign head_string = step_class == 4'd4 || step_class == 4'd5;
+  assign head_good = head_counted && !head_error;
+  assign head_key = head_good && role_key;
+  assign head_record = head_good && step_class < 4'd6 && !role_key;
+  assign head_discard = head_good && step_class >= 4'd6 && role_value;
+  assign own_lookup = head_record && !role_value;
+
+  // item in progress across steps
+  logic       current_key;
+  logic       current_record;
+  logic [3:0] current_kind;
+  logic       current_first;
+
+  // pieces of the step
+  logic tail_piece;
+  logic continuation;
+  logic tail_key;
+  logic continue_key;
+
+  assign tail_piece = head && step_tail_end;
+  assign continuation = active && !step_head;
+  assign tail_key = tail_piece && current_key;
+  assign continue_key = continuation && current_key;
+
+  // key hash
+  logic        hash_valid;
+  logic [15:0] hash_mask;
+  logic [5:0]  hash_offset;
+  logic        child_valid;
+  logic [63:0] child_next;
+  logic [63:0] child;
+
+  assign hash_valid = tail_key || head_key || continue_key;
+  assign hash_mask = tail_key ? step_tail_mask : step_item_mask;
+  assign hash_offset = tail_key ? step_tail_offset : step_item_offset;
+
+  path_hash u_hash (
+    .clk          (clk),
+    .reset        (reset),
+    .advance      (advance),
+    .flush        (flushing),
+    .piece_valid  (hash_valid),
+    .piece_first  (!tail_key && head_key),
+    .piece_last   (tail_key || step_item_end),
+    .piece_bytes  (step_bytes),
+    .piece_mask   (hash_mask),
+    .piece_offset (hash_offset),
+    .parent_path  (path_read_data),
+    .child_valid  (child_valid),
+    .child_next   (child_next),
+    .child        (child)
+  );
+
+  // value entries
+  logic tail_segment;
+  logic head_segment;
+  logic scalar_value;
+  logic continue_segment;
+  logic item_entry;
+
+  assign tail_segment = tail_piece && current_record && (step_tail_payload_mask != '0 || current_first);
+  assign head_segment = head_record && head_string && (step_payload_mask != '0 || step_item_end);
+  assign scalar_value = head_record && !head_string;
+  assign continue_segment = continuation && current_record
+                            && (step_payload_mask != '0 || (step_item_end && current_first));
+  assign item_entry = head_segment || scalar_value || head_discard || continue_segment;
+
+  logic         tail_entry_valid;
+  logic [3:0]   tail_entry_kind;
+  logic [4:0]   tail_entry_count;
+  logic [127:0] tail_entry_value;
+  logic         tail_entry_pop;
+  logic         item_entry_valid;
+  logic [3:0]   item_entry_kind;
+  logic         item_entry_last;
+  logic [4:0]   item_entry_count;
+  logic [127:0] item_entry_value;
+  logic         item_entry_pop;
+  logic         item_entry_emit;
+
+  value_format u_format (
+    .clk              (clk),
+    .reset            (reset),
+    .advance          (advance),
+    .flush            (flushing),
+    .step_bytes       (step_bytes),
+    .step_argument    (step_argument),
+    .step_float_bytes (step_float_bytes),
+    .tail_valid       (tail_segment),
+    .tail_kind        (current_kind),
+    .tail_mask        (step_tail_payload_mask),
+    .tail_pop         (current_first),
+    .item_valid       (item_entry),
+    .item_scalar      (scalar_value),
+    .item_kind        (continuation ? current_kind : step_class + 4'd1),
+    .item_mask        (step_payload_mask),
+    .item_last        (scalar_value || step_item_end),
+    .item_pop         (!continuation || current_first),
+    .item_emit        (!head_discard),
+    .tail_entry_valid (tail_entry_valid),
+    .tail_entry_kind  (tail_entry_kind),
+    .tail_entry_count (tail_entry_count),
+    .tail_entry_value (tail_entry_value),
+    .tail_entry_pop   (tail_entry_pop),
+    .item_entry_valid (item_entry_valid),
+    .item_entry_kind  (item_entry_kind),
+    .item_entry_last  (item_entry_last),
+    .item_entry_count (item_entry_count),
+    .item_entry_value (item_entry_value),
+    .item_entry_pop   (item_entry_pop),
+    .item_entry_emit  (item_entry_emit)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing || document_end) begin
+      current_key <= 1'b0;
+      current_record <= 1'b0;
+    end else if (head) begin
+      current_key <= head_key && !step_item_end;
+      current_record <= head_record && head_string && !step_item_end;
+    end else if (continuation && step_item_end) begin
+      current_key <= 1'b0;
+      current_record <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head) begin
+      current_kind <= step_class + 4'd1;
+      current_first <= !head_segment;
+    end else if (continue_segment) begin
+      current_first <= 1'b0;
+    end
+  end
+
+  // document errors
+  logic dropped;
+
+  assign dropped = step_error || skipping || head_error || unfinished;
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing || document_end) begin
+      skipping <= 1'b0;
+    end else if (head_error) begin
+      skipping <= 1'b1;
+    end
+  end
+
+  // A skip found on the document's last step is not sent, because the window
+  // would apply it to the next document.
+  always_ff @(posedge clk) begin
+    if (reset || flushing) begin
+      skip_document <= 1'b0;
+    end else begin
+      skip_document <= head_error && !document_end;
+    end
+  end
+
+  // second stage registers
+  logic [7:0] cycle;
+  logic       stage_own_lookup;
+  logic       stage_root;
+  logic       stage_push;
+  logic       stage_push_value;
+  logic       stage_end;
+  logic       stage_dropped;
+  logic       stage_measure;
+  logic [7:0] stage_age;
+  logic [7:0] stage_stamp;
+  logic [STACK_DEPTH-1:0] stage_push_level;
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing) begin
+      stage_own_lookup <= 1'b0;
+      stage_push <= 1'b0;
+      stage_end <= 1'b0;
+      stage_measure <= 1'b0;
+    end else if (advance) begin
+      stage_own_lookup <= own_lookup;
+      stage_push <= push;
+      stage_end <= document_end;
+      stage_measure <= head_key && step_item_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stage_root <= role_top;
+      stage_push_value <= role_value;
+      stage_dropped <= dropped;
+      stage_age <= step_head_age;
+      stage_stamp <= cycle;
+      stage_push_level <= push_level;
+      read_level <= top_level;
+    end
+  end
+
+  // lookups and path IDs
+  logic        fire;
+  logic        stage_lookup;
+  logic        generate_lookup;
+  logic [63:0] generate_id;
+
+  assign fire = advance && !flushing;
+  assign stage_lookup = fire && stage_own_lookup;
+  assign generate_lookup = child_valid || stage_lookup;
+  assign generate_id = child_valid ? child_next : stage_root ? 64'd0 : path_read_data;
+
+  assign path_write = fire && stage_push ? stage_push_level : '0;
+  assign path_write_data = stage_root ? 64'd0
+                         : stage_push_value ? (child_valid ? child_next : child)
+                         : path_read_data;
+
+  // decisions owed to entries
+  // Every lookup has exactly one entry that takes its decision. A key whose
+  // value is a container, or a key or value cut off by the document end or a
+  // flush, gets an entry that takes the decision and sends nothing.
+  logic [1:0] owed;
+  logic [1:0] claims;
+  logic [1:0] owed_total;
+  logic       end_discard;
+  logic       discard_pending;
+  logic       idle_discard;
+  logic       flushed_write;
+
+  assign claims = {1'b0, fire && tail_entry_valid && tail_entry_pop}
+                + {1'b0, fire && item_entry_valid && item_entry_pop};
+  assign owed_total = owed + {1'b0, generate_lookup} - claims;
+  assign end_discard = fire && stage_end && owed_total != 2'd0;
+  assign idle_discard = discard_pending && has_room;
+  assign flushed_write = flushed_pending && !flushing && has_room;
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing) begin
+      owed <= 2'd0;
+    end else begin
+      owed <= owed_total - {1'b0, end_discard};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      discard_pending <= 1'b0;
+      flushed_pending <= 1'b0;
+    end else begin
+      if (flushing && owed != 2'd0) begin
+        discard_pending <= 1'b1;
+      end else if (idle_discard) begin
+        discard_pending <= 1'b0;
+      end
+      if (flushing) begin
+        flushed_pending <= 1'b1;
+      end else if (flushed_write) begin
+        flushed_pending <= 1'b0;
+      end
+    end
+  end
+
+  // record queue writes: tail segment, item entry, document or flush record
+  logic [2:0] write_valid;
+  logic       write_item;
+
+  assign write_item = fire && item_entry_valid;
+  assign write_valid[0] = fire && tail_entry_valid;
+  assign write_valid[1] = write_item || end_discard || idle_discard;
+  assign write_valid[2] = (fire && stage_end) || flushed_write;
+
+  record_queue u_queue (
+    .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
+    .lane_number   (lane_number),
+    .write_valid   (write_valid),
+    .write_kind    ({flushed_write ? KIND_FLUSHED : KIND_END, item_entry_kind, tail_entry_kind}),
+    .write_last    ({1'b1, item_entry_last, 1'b1}),
+    .write_dropped ({!flushed_write && stage_dropped, 1'b0, 1'b0}),
+    .write_decided ({1'b0, 1'b1, 1'b1}),
+    .write_pop     ({1'b0, write_item ? item_entry_pop : 1'b1, tail_entry_pop}),
+    .write_emit    ({1'b1, write_item && item_entry_emit, 1'b1}),
+    .write_count   ({5'd0, item_entry_count, tail_entry_count}),
+    .write_value   ({item_entry_value, tail_entry_value}),
+    .nearly_full   (nearly_full),
+    .has_room      (has_room),
+    .result_valid  (result_valid),
+    .result_hit    (result_hit),
+    .result_column (result_column),
+    .record_valid  (record_valid),
+    .record_data   (record_data),
+    .record_units  (record_units),
+    .record_ready  (record_ready)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_document <= 1'b0;
+      count_error <= 1'b0;
+      count_flush <= 1'b0;
+    end else begin
+      count_document <= fire && stage_end && !stage_dropped;
+      count_error <= fire && stage_end && stage_dropped;
+      count_flush <= flushed_write;
+    end
+  end
+
+  // lookup request
+  logic       request_measure;
+  logic [7:0] request_stamp;
+  logic [7:0] request_age;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else if (!lookup_hold) begin
+      lookup_valid <= generate_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lookup_hold && generate_lookup) begin
+      lookup_id <= generate_id;
+      request_measure <= child_valid && stage_measure;
+      request_stamp <= stage_stamp;
+      request_age <= stage_age;
+    end
+  end
+
+  // key decision delay
+  logic [1:0] flight_valid;
+  logic [1:0] flight_measure;
+  logic [7:0] flight_stamp [2];
+  logic [7:0] flight_age [2];
+  logic [7:0] run;
+  logic [7:0] run_here;
+  logic [7:0] delay;
+  logic [8:0] total;
+  logic       measured;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle <= 8'd0;
+      run <= 8'd0;
+      flight_valid <= 2'd0;
+      flight_measure <= 2'd0;
+    end else begin
+      cycle <= cycle + 8'd1;
+      run <= run_here;
+      flight_valid <= {flight_valid[0], lookup_valid && !lookup_hold};
+      flight_measure <= {flight_measure[0], lookup_valid && !lookup_hold && request_measure};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_stamp[0] <= request_stamp;
+    flight_age[0] <= request_age;
+    flight_stamp[1] <= flight_stamp[0];
+    flight_age[1] <= flight_age[0];
+  end
+
+  // The head was the window's first valid head one cycle before its step was
+  // taken, so the delay counts from the cycle before the stamp.
+  assign run_here = stall ? 8'd0 : run + {7'd0, run != 8'd255};
+  assign delay = cycle - flight_stamp[1] + 8'd1;
+  assign total = {1'b0, flight_age[1]} + {1'b0, delay};
+  assign measured = result_valid && flight_measure[1] && run_here > delay;
+
+  always_ff @(posedge clk) begin
+    if (reset || key_delay_clear) begin
+      key_delay <= 16'd0;
+    end else if (measured) begin
+      if (delay > key_delay[7:0]) begin
+        key_delay[7:0] <= delay;
+      end
+      if ((total[8] ? 8'd255 : total[7:0]) > key_delay[15:8]) begin
+        key_delay[15:8] <= total[8] ? 8'd255 : total[7:0];
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!measured || delay <= 8'd7)
+      else $error("key decision %0d cycles after its head", delay);
+      assert (result_valid == flight_valid[1])
+      else $error("path table result out of step with the taken lookups");
+      assert (!(child_valid && stage_lookup))
+      else $error("two lookups in one cycle");
+      assert (owed + {1'b0, generate_lookup} >= claims && owed_total - {1'b0, end_discard} <= 2'd1)
+      else $error("column decisions out of step with their entries");
+      assert (!(end_discard && write_item))
+      else $error("document end discard meets an item entry");
+    end
+  end
+
+endmodule

@@ -1,0 +1,634 @@
+module lane_window (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         stall,
+  input  logic         skip_document,
+  input  logic         format_msgpack,
+  input  logic         flushing,
+  input  logic         beat_valid,
+  input  logic [127:0] beat_data,
+  input  logic         beat_last,
+  input  logic [4:0]   beat_count,
+  input  logic         beat_bad,
+  output logic         beat_ready,
+  output logic         step_valid,
+  output logic         step_head,
+  output logic [3:0]   step_class,
+  output logic [63:0]  step_argument,
+  output logic [3:0]   step_float_bytes,
+  output logic [127:0] step_bytes,
+  output logic [15:0]  step_item_mask,
+  output logic [15:0]  step_payload_mask,
+  output logic [5:0]   step_item_offset,
+  output logic         step_item_end,
+  output logic         step_document_start,
+  output logic         step_document_end,
+  output logic         step_error,
+  output logic [7:0]   step_head_age,
+  output logic [15:0]  step_tail_mask,
+  output logic         step_tail_end,
+  output logic [5:0]   step_tail_offset,
+  output logic [15:0]  step_tail_payload_mask
+);
+
+  localparam int SLOTS = 3;
+  localparam int WINDOW = 24;
+  localparam int EXTENDED = 40;
+  localparam logic [6:0] FAR = 7'd127;
+
+  // stream buffer
+  logic [127:0] slot_data [SLOTS];
+  logic [SLOTS-1:0] slot_last;
+  logic [SLOTS-1:0] slot_bad;
+  logic [4:0]   slot_count [SLOTS];
+  logic [2:0]   slot_fill;
+  logic [SLOTS-1:0] slot_full;
+
+  // window
+  logic         window_valid;
+  logic [7:0]   window_byte [WINDOW];
+  logic [5:0]   window_span [16];
+  logic [3:0]   window_age [16];
+  logic [3:0]   follow_offset;
+  logic         document_format;
+  logic         document_first;
+  logic         end_known;
+  logic         end_in_window;
+  logic [6:0]   remaining;
+  logic         document_bad;
+  logic         document_error;
+  logic         skip_mode;
+
+  // item in progress
+  logic         head_in_window;
+  logic [3:0]   head_position;
+  logic [15:0]  head_select;
+  logic [31:0]  payload_left;
+  logic [5:0]   left_adjust;
+  logic         item_reported;
+  logic         item_string;
+  logic [3:0]   head_left;
+  logic [5:0]   item_offset;
+  logic         tag_open;
+
+  // buffered beats, followed by the beat taken in this cycle
+  logic [127:0]     entry_data [SLOTS];
+  logic [SLOTS-1:0] entry_last;
+  logic [SLOTS-1:0] entry_bad;
+  logic [4:0]       entry_count [SLOTS];
+  logic [2:0]       entry_fill;
+  logic             take;
+
+  assign take = beat_valid && beat_ready;
+  assign entry_fill = slot_fill + {2'd0, take};
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      if (slot_full[j]) begin
+        entry_data[j] = slot_data[j];
+        entry_last[j] = slot_last[j];
+        entry_bad[j] = slot_bad[j];
+        entry_count[j] = slot_count[j];
+      end else begin
+        entry_data[j] = beat_data;
+        entry_last[j] = beat_last;
+        entry_bad[j] = beat_bad;
+        entry_count[j] = beat_count;
+      end
+    end
+  end
+
+  // window bytes and the 16 bytes that follow them
+  logic [8*WINDOW-1:0]   window_packed;
+  logic [255:0]          follow_source;
+  logic [127:0]          follow_packed;
+  logic [8*EXTENDED-1:0] extended_packed;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      window_packed[8 * i +: 8] = window_byte[i];
+    end
+  end
+
+  assign follow_source = {entry_data[1], entry_data[0]};
+  assign follow_packed = 128'(follow_source >> {follow_offset, 3'd0});
+  assign extended_packed = {follow_packed, window_packed};
+
+  // first bytes of the next document
+  logic                start_slot;
+  logic [8*WINDOW-1:0] start_packed;
+
+  assign start_slot = window_valid && !end_in_window;
+  assign start_packed = start_slot ? {entry_data[2][63:0], entry_data[1]} : {entry_data[1][63:0], entry_data[0]};
+
+  // head decoders at window positions 0 to 15
+  logic [3:0]  head_length [16];
+  logic [3:0]  head_class [16];
+  logic [63:0] head_argument [16];
+  logic [3:0]  head_float_bytes [16];
+  logic        head_string [16];
+  logic        head_container [16];
+  logic        head_tag [16];
+  logic        head_error [16];
+
+  for (genvar i = 0; i < 16; i++) begin : g_head
+    head_decode u_decode (
+      .head_bytes(extended_packed[8 * i +: 72]),
+      .format_msgpack(document_format),
+      .head_length(head_length[i]),
+      .item_span(),
+      .item_class(head_class[i]),
+      .argument(head_argument[i]),
+      .float_bytes(head_float_bytes[i]),
+      .is_string(head_string[i]),
+      .is_container(head_container[i]),
+      .is_tag(head_tag[i]),
+      .error(head_error[i])
+    );
+  end
+
+  // spans of positions 16 to 31, shifted in by the advance
+  // once the document ends within the window, positions 16 to 31 lie past its
+  // end and their spans are never used, so the same decoders then serve the
+  // next document's first window, chosen a cycle ahead.
+  logic                remaining_within;
+  logic                span_start;
+  logic [6:0]          remaining_next;
+  logic                window_valid_next;
+  logic                span_format;
+  logic [8*WINDOW-1:0] span_source;
+  logic [5:0]          incoming_span [16];
+
+  assign remaining_within = remaining <= 7'd16;
+  assign span_format = span_start ? format_msgpack : document_format;
+  assign span_source = span_start ? start_packed : extended_packed[8*EXTENDED-1:128];
+
+  for (genvar j = 0; j < 16; j++) begin : g_incoming
+    head_decode u_decode (
+      .head_bytes(span_source[8 * j +: 72]),
+      .format_msgpack(span_format),
+      .head_length(),
+      .item_span(incoming_span[j]),
+      .item_class(),
+      .argument(),
+      .float_bytes(),
+      .is_string(),
+      .is_container(),
+      .is_tag(),
+      .error()
+    );
+  end
+
+  // window advance
+  // only the registered spans, the head position and the document end feed
+  // the advance, so the decoders above stay out of this loop, and every position
+  // is compared against the document end before the one-hot head selection.
+  logic [5:0]  head_end [16];
+  logic [15:0] end_inside;
+  logic [15:0] end_before_document;
+  logic [15:0] position_in_document;
+  logic [5:0]  selected_end;
+  logic        selected_inside;
+  logic        selected_before_document;
+  logic        head_mode;
+  logic [4:0]  advance;
+  logic        document_ends;
+  logic        can_step;
+  logic        step;
+
+  assign head_mode = head_in_window && !skip_mode;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      head_end[i] = 6'(i) + window_span[i];
+      end_inside[i] = head_end[i] < 6'd16;
+      end_before_document[i] = {1'b0, head_end[i]} < remaining;
+      position_in_document[i] = 7'(i) < remaining;
+    end
+  end
+
+  always_comb begin
+    selected_end = 6'd0;
+    for (int i = 0; i < 16; i++) begin
+      selected_end = selected_end | (head_select[i] ? head_end[i] : 6'd0);
+    end
+  end
+
+  assign selected_inside = |(head_select & end_inside);
+  assign selected_before_document = |(head_select & end_before_document);
+
+  always_comb begin
+    if (head_mode && selected_inside) begin
+      advance = selected_before_document ? selected_end[4:0] : remaining[4:0];
+      document_ends = !selected_before_document;
+    end else begin
+      advance = remaining_within ? remaining[4:0] : 5'd16;
+      document_ends = remaining_within;
+    end
+  end
+
+  // a step must leave the window filled up to byte 23 or to the document
+  // end, so it waits until the follow bytes are buffered.
+  assign can_step = end_in_window || entry_fill >= 3'd2 || (slot_fill != 3'd0 && slot_last[0]);
+  assign step = window_valid && can_step && !stall;
+
+  // selected head
+  logic        head_available;
+  logic        head_taken;
+  logic        head_fault;
+  logic [3:0]  selected_length;
+  logic [3:0]  selected_class;
+  logic [63:0] selected_field;
+  logic [63:0] selected_argument;
+  logic        selected_string;
+  logic        selected_closed;
+  logic        selected_tag;
+  logic [3:0]  selected_age;
+
+  assign head_available = head_mode && |(head_select & position_in_document);
+  assign head_fault = head_available && head_error[head_position];
+  assign head_taken = head_available && !head_error[head_position];
+  assign selected_length = head_length[head_position];
+  assign selected_class = head_class[head_position];
+  assign selected_field = head_argument[head_position];
+  assign selected_string = head_string[head_position];
+  assign selected_closed = head_container[head_position] || head_tag[head_position];
+  assign selected_tag = head_tag[head_position];
+  assign selected_age = window_age[head_position];
+
+  // signed values
+  // a CBOR negative integer carries n for the value -1 - n, and MessagePack
+  // integers are sign-extended from their own width.
+  always_comb begin
+    selected_argument = selected_field;
+    if (selected_class == 4'd8) begin
+      selected_argument = 64'd0;
+    end else if (selected_class == 4'd1) begin
+      if (!document_format) begin
+        selected_argument = ~selected_field;
+      end else begin
+        case (selected_length)
+          4'd3: selected_argument = {{48{selected_field[15]}}, selected_field[15:0]};
+          4'd5: selected_argument = {{32{selected_field[31]}}, selected_field[31:0]};
+          4'd9: selected_argument = selected_field;
+          default: selected_argument = {{56{selected_field[7]}}, selected_field[7:0]};
+        endcase
+      end
+    end
+  end
+
+  // next document
+  logic       next_ready;
+  logic       load;
+  logic [1:0] drop;
+  logic [2:0] fill_after_drop;
+  logic       crosses_slot;
+
+  assign next_ready = start_slot ? (entry_fill >= 3'd2 && (entry_last[1] || entry_fill >= 3'd3))
+                                 : (entry_fill >= 3'd1 && (entry_last[0] || entry_fill >= 3'd2));
+  assign load = next_ready && (window_valid ? step && document_ends : !stall);
+  assign crosses_slot = {1'b0, follow_offset} + advance >= 5'd16;
+
+  always_comb begin
+    drop = 2'd0;
+    if (step && document_ends) begin
+      drop = {1'b0, start_slot} + {1'b0, next_ready};
+    end else if (step) begin
+      drop = {1'b0, !end_in_window && crosses_slot};
+    end else if (load) begin
+      drop = 2'd1;
+    end
+  end
+
+  assign fill_after_drop = entry_fill - {1'b0, drop};
+
+  // end of the next document
+  logic       start_end_found;
+  logic [6:0] start_remaining;
+  logic       start_bad;
+
+  always_comb begin
+    start_end_found = 1'b0;
+    start_remaining = FAR;
+    start_bad = 1'b0;
+    for (int j = SLOTS - 1; j >= 0; j--) begin
+      if (j >= int'(start_slot) && j < int'(entry_fill) && entry_last[j]) begin
+        start_end_found = 1'b1;
+        start_remaining = 7'(16 * (j - int'(start_slot))) + {2'd0, entry_count[j]};
+        start_bad = entry_bad[j];
+      end
+    end
+  end
+
+  // end of the current document arriving in this cycle
+  logic [6:0] arriving_remaining;
+
+  assign arriving_remaining = 7'd24 - {3'd0, follow_offset} + {slot_fill, 4'd0} + {2'd0, beat_count};
+
+  // stream buffer
+  always_ff @(posedge clk) begin
+    if (reset || flushing) begin
+      slot_fill <= 3'd0;
+      slot_full <= '0;
+      slot_last <= '0;
+      slot_bad <= '0;
+      beat_ready <= 1'b0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s + int'(drop) < SLOTS) begin
+          slot_last[s] <= entry_last[s + int'(drop)];
+          slot_bad[s] <= entry_bad[s + int'(drop)];
+        end
+      end
+      slot_fill <= fill_after_drop;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_full[s] <= int'(fill_after_drop) > s;
+      end
+      beat_ready <= fill_after_drop < 3'(SLOTS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if ((take || drop != 2'd0) && s + int'(drop) < SLOTS) begin
+        slot_data[s] <= entry_data[s + int'(drop)];
+        slot_count[s] <= entry_count[s + int'(drop)];
+      end
+    end
+  end
+
+  // window bytes, spans and ages
+  logic [8*WINDOW-1:0] window_shifted;
+  logic [31:0]         span_plane [6];
+  logic [15:0]         span_shifted [6];
+  logic [127:0]        age_packed;
+  logic [63:0]         age_shifted;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      for (int b = 0; b < 6; b++) begin
+        span_plane[b][i] = window_span[i][b];
+        span_plane[b][16 + i] = incoming_span[i][b];
+      end
+      age_packed[4 * i +: 4] = window_age[i] + {3'd0, window_age[i] != 4'd15};
+      age_packed[64 + 4 * i +: 4] = 4'd0;
+    end
+  end
+
+  assign window_shifted = (8*WINDOW)'(extended_packed >> {advance, 3'd0});
+  // spans shift as bit planes, so that every shift amount is the advance itself
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      span_shifted[b] = 16'(span_plane[b] >> advance);
+    end
+  end
+  assign age_shifted = 64'(age_packed >> {advance, 2'd0});
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int i = 0; i < WINDOW; i++) begin
+        window_byte[i] <= start_packed[8 * i +: 8];
+      end
+      for (int i = 0; i < 16; i++) begin
+        window_span[i] <= incoming_span[i];
+      end
+    end else if (step) begin
+      for (int i = 0; i < WINDOW; i++) begin
+        window_byte[i] <= window_shifted[8 * i +: 8];
+      end
+      for (int i = 0; i < 16; i++) begin
+        for (int b = 0; b < 6; b++) begin
+          window_span[i][b] <= span_shifted[b][i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing || load) begin
+      for (int i = 0; i < 16; i++) begin
+        window_age[i] <= 4'd0;
+      end
+    end else if (step) begin
+      for (int i = 0; i < 16; i++) begin
+        window_age[i] <= age_shifted[4 * i +: 4];
+      end
+    end else if (window_valid && !stall) begin
+      for (int i = 0; i < 16; i++) begin
+        window_age[i] <= age_packed[4 * i +: 4];
+      end
+    end
+  end
+
+  // document state
+  logic step_visible;
+
+  assign step_visible = step && (document_ends || (!skip_mode && !head_fault));
+
+  always_comb begin
+    remaining_next = remaining;
+    if (load) begin
+      remaining_next = start_remaining;
+    end else if (window_valid && !end_known && take && beat_last) begin
+      remaining_next = arriving_remaining - (step ? {2'd0, advance} : 7'd0);
+    end else if (step && end_known) begin
+      remaining_next = remaining - {2'd0, advance};
+    end
+  end
+
+  assign window_valid_next = load || (window_valid && !(step && document_ends));
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing) begin
+      window_valid <= 1'b0;
+      span_start <= 1'b1;
+      document_first <= 1'b0;
+      end_known <= 1'b0;
+      end_in_window <= 1'b0;
+      remaining <= FAR;
+      document_bad <= 1'b0;
+      document_error <= 1'b0;
+      skip_mode <= 1'b0;
+      follow_offset <= 4'd0;
+      document_format <= 1'b0;
+    end else if (load) begin
+      window_valid <= 1'b1;
+      span_start <= start_remaining <= 7'd16;
+      document_first <= 1'b1;
+      end_known <= start_end_found;
+      end_in_window <= start_slot ? entry_last[1] : entry_last[0];
+      remaining <= start_remaining;
+      document_bad <= start_bad;
+      document_error <= 1'b0;
+      skip_mode <= 1'b0;
+      follow_offset <= 4'd8;
+      document_format <= format_msgpack;
+    end else begin
+      window_valid <= window_valid_next;
+      span_start <= !window_valid_next || remaining_next <= 7'd16;
+      remaining <= remaining_next;
+      if (step_visible) begin
+        document_first <= 1'b0;
+      end
+      if (step) begin
+        follow_offset <= follow_offset + advance[3:0];
+      end
+      if (window_valid && !end_known && take) begin
+        end_known <= beat_last;
+        document_bad <= beat_last && beat_bad;
+      end
+      if (step && !end_in_window && crosses_slot && entry_last[0]) begin
+        end_in_window <= 1'b1;
+      end
+      if (step && head_fault) begin
+        document_error <= 1'b1;
+        skip_mode <= 1'b1;
+      end
+      if (skip_document && window_valid && !document_first) begin
+        skip_mode <= 1'b1;
+      end
+    end
+  end
+
+  // item state
+  // the distance to the end of a long item is kept as its payload length
+  // and a small signed adjustment, so that the wide addition happens in the
+  // next cycle and not behind the head selection.
+  logic [33:0] item_left;
+  logic        item_left_near;
+  logic [15:0] end_select;
+  logic [15:0] left_select;
+
+  assign item_left = {2'd0, payload_left} + {{28{left_adjust[5]}}, left_adjust};
+  assign item_left_near = item_left < 34'd32;
+
+  always_comb begin
+    end_select = '0;
+    left_select = '0;
+    end_select[selected_end[3:0]] = 1'b1;
+    left_select[item_left[3:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing || load) begin
+      head_in_window <= 1'b1;
+      head_position <= 4'd0;
+      head_select <= 16'd1;
+      payload_left <= '0;
+      left_adjust <= '0;
+      item_reported <= 1'b0;
+      item_string <= 1'b0;
+      head_left <= 4'd0;
+      item_offset <= 6'd0;
+      tag_open <= 1'b0;
+    end else if (step && !skip_mode) begin
+      if (head_in_window) begin
+        if (selected_end < 6'd16) begin
+          head_position <= 4'd0;
+          head_select <= 16'd1;
+        end else if (selected_end < 6'd32) begin
+          head_position <= selected_end[3:0];
+          head_select <= end_select;
+        end else begin
+          head_in_window <= 1'b0;
+        end
+        payload_left <= selected_string ? selected_field[31:0] : 32'd0;
+        left_adjust <= {2'd0, head_position} + {2'd0, selected_length} - 6'd16;
+        item_reported <= selected_closed;
+        item_string <= selected_string;
+        head_left <= {1'b0, head_position} + selected_length > 5'd16 ? 4'({1'b0, head_position} + selected_length - 5'd16) : 4'd0;
+        item_offset <= {1'b0, advance} - {2'd0, head_position};
+        tag_open <= selected_tag;
+      end else begin
+        if (item_left_near) begin
+          head_in_window <= 1'b1;
+          head_position <= item_left[3:0];
+          head_select <= left_select;
+        end
+        payload_left <= 32'(item_left - 34'd16);
+        left_adjust <= '0;
+        head_left <= 4'd0;
+        item_offset <= item_offset + {1'b0, advance};
+      end
+    end
+  end
+
+  // step record
+  logic [15:0] below_advance;
+  logic [15:0] below_head;
+  logic [15:0] below_payload;
+  logic [15:0] below_head_left;
+  logic [4:0]  payload_start;
+  logic [33:0] end_distance;
+  logic        ended_inside;
+  logic        tag_unfinished;
+
+  assign payload_start = {1'b0, head_position} + {1'b0, selected_length};
+  assign end_distance = head_in_window ? {30'd0, head_position} : item_left;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      below_advance[i] = 5'(i) < advance;
+      below_head[i] = 4'(i) < head_position;
+      below_payload[i] = 5'(i) < payload_start;
+      below_head_left[i] = 4'(i) < head_left;
+    end
+  end
+
+  assign ended_inside = head_taken ? selected_end > {1'b0, advance} : end_distance > {29'd0, advance};
+  assign tag_unfinished = head_taken ? selected_tag : tag_open;
+
+  always_ff @(posedge clk) begin
+    if (reset || flushing) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= step_visible;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      step_head <= head_taken;
+      step_class <= selected_class;
+      step_argument <= selected_argument;
+      step_float_bytes <= head_float_bytes[head_position];
+      for (int i = 0; i < 16; i++) begin
+        step_bytes[8 * i +: 8] <= window_byte[i];
+      end
+      step_document_start <= document_first;
+      step_document_end <= document_ends;
+      step_head_age <= selected_age == 4'd15 ? 8'd255 : {4'd0, selected_age};
+      step_error <= document_ends && (document_error || document_bad || head_fault
+                                      || (!skip_mode && (ended_inside || tag_unfinished)));
+      if (skip_mode || head_fault) begin
+        step_item_mask <= '0;
+        step_payload_mask <= '0;
+        step_item_offset <= 6'd0;
+        step_item_end <= 1'b0;
+        step_tail_mask <= '0;
+        step_tail_end <= 1'b0;
+        step_tail_offset <= 6'd0;
+        step_tail_payload_mask <= '0;
+      end else if (head_taken) begin
+        step_item_mask <= below_advance & ~below_head;
+        step_payload_mask <= selected_string ? below_advance & ~below_payload : '0;
+        step_item_offset <= 6'd0;
+        step_item_end <= selected_closed || selected_end <= {1'b0, advance};
+        step_tail_mask <= below_head;
+        step_tail_end <= head_position != 4'd0 && !item_reported;
+        step_tail_offset <= item_offset;
+        step_tail_payload_mask <= item_string ? below_head & ~below_head_left : '0;
+      end else begin
+        step_item_mask <= below_advance;
+        step_payload_mask <= item_string ? below_advance & ~below_head_left : '0;
+        step_item_offset <= item_offset;
+        step_item_end <= !item_reported && end_distance <= {29'd0, advance};
+        step_tail_mask <= '0;
+        step_tail_end <= 1'b0;
+        step_tail_offset <= 6'd0;
+        step_tail_payload_mask <= '0;
+      end
+    end
+  end
+
+endmodule
