@@ -33,3 +33,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement, so the RTL leaves scan_out tied low and scan_in unread"
+
+# shift mode: data ports are held by the tester at 40% of the 10 ns shift period, as the ring is in func
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

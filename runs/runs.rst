@@ -1,0 +1,33 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup figures at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold is the worst hold slack of
+the slow and fast corners, and area is the standard-cell area. A dash marks a
+figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS core / fab (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Record
+   * - 1
+     - 7c6b0a6
+     - synthesis
+     - 164,903
+     - 22,065
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r01_first_synthesis.rst
