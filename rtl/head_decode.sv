@@ -2,7 +2,6 @@ module head_decode (
   input  logic [71:0] head_bytes,
   input  logic        format_msgpack,
   output logic [3:0]  head_length,
-  output logic [5:0]  item_span,
   output logic [3:0]  item_class,
   output logic [63:0] argument,
   output logic [3:0]  float_bytes,
@@ -221,19 +220,5 @@ module head_decode (
   end
 
   assign error = code_error || range_error;
-
-  // head and payload bytes, saturated
-  always_comb begin
-    item_span = {2'd0, head_length};
-    if (is_string) begin
-      if (|raw[31:5]) begin
-        item_span = 6'd32;
-      end else if ({2'd0, head_length} + {1'b0, raw[4:0]} >= 6'd32) begin
-        item_span = 6'd32;
-      end else begin
-        item_span = {2'd0, head_length} + {1'b0, raw[4:0]};
-      end
-    end
-  end
 
 endmodule

@@ -36,6 +36,92 @@ module lane_window (
   localparam int EXTENDED = 40;
   localparam logic [6:0] FAR = 7'd127;
 
+  // head plus payload length, saturated at 32
+  function automatic logic [5:0] item_span(input logic [71:0] bytes, input logic msgpack);
+    logic [7:0] code;
+    logic [3:0] extra;
+    logic       has_payload;
+    logic [4:0] short_length;
+    logic [7:0] low;
+    logic       high;
+    logic [5:0] total;
+
+    code = bytes[7:0];
+    extra = 4'd0;
+    has_payload = 1'b0;
+    short_length = 5'd0;
+    if (!msgpack) begin
+      case (code[4:0])
+        5'd24: extra = 4'd1;
+        5'd25: extra = 4'd2;
+        5'd26: extra = 4'd4;
+        5'd27: extra = 4'd8;
+        default: extra = 4'd0;
+      endcase
+      has_payload = code[7:6] == 2'b01;
+      if (code[4:3] != 2'b11) begin
+        short_length = code[4:0];
+      end
+    end else begin
+      casez (code)
+        8'b101?_????: begin
+          has_payload = 1'b1;
+          short_length = code[4:0];
+        end
+        8'hc4, 8'hd9: begin
+          has_payload = 1'b1;
+          extra = 4'd1;
+        end
+        8'hc5, 8'hda: begin
+          has_payload = 1'b1;
+          extra = 4'd2;
+        end
+        8'hc6, 8'hdb: begin
+          has_payload = 1'b1;
+          extra = 4'd4;
+        end
+        8'hcc, 8'hd0: extra = 4'd1;
+        8'hcd, 8'hd1, 8'hdc, 8'hde: extra = 4'd2;
+        8'hca, 8'hce, 8'hd2, 8'hdd, 8'hdf: extra = 4'd4;
+        8'hcb, 8'hcf, 8'hd3: extra = 4'd8;
+        default: extra = 4'd0;
+      endcase
+    end
+
+    case (extra)
+      4'd1: begin
+        low = bytes[15:8];
+        high = 1'b0;
+      end
+      4'd2: begin
+        low = bytes[23:16];
+        high = |bytes[15:8];
+      end
+      4'd4: begin
+        low = bytes[39:32];
+        high = |bytes[31:8];
+      end
+      4'd8: begin
+        low = bytes[71:64];
+        high = |bytes[63:40];
+      end
+      default: begin
+        low = {3'd0, short_length};
+        high = 1'b0;
+      end
+    endcase
+
+    total = 6'd1 + {2'd0, extra};
+    if (has_payload) begin
+      if (high || |low[7:5] || total + {1'b0, low[4:0]} >= 6'd32) begin
+        total = 6'd32;
+      end else begin
+        total = total + {1'b0, low[4:0]};
+      end
+    end
+    return total;
+  endfunction
+
   // stream buffer
   logic [127:0] slot_data [SLOTS];
   logic [SLOTS-1:0] slot_last;
@@ -47,7 +133,6 @@ module lane_window (
   // window
   logic         window_valid;
   logic [7:0]   window_byte [WINDOW];
-  logic [5:0]   window_span [16];
   logic [3:0]   window_age [16];
   logic [3:0]   follow_offset;
   logic         document_format;
@@ -62,9 +147,9 @@ module lane_window (
   // item in progress
   logic         head_in_window;
   logic [3:0]   head_position;
-  logic [15:0]  head_select;
-  logic [31:0]  payload_left;
-  logic [5:0]   left_adjust;
+  logic [71:0]  head_bytes;
+  logic [5:0]   head_end;
+  logic [32:0]  item_left;
   logic         item_reported;
   logic         item_string;
   logic [3:0]   head_left;
@@ -121,73 +206,45 @@ module lane_window (
   assign start_slot = window_valid && !end_in_window;
   assign start_packed = start_slot ? {entry_data[2][63:0], entry_data[1]} : {entry_data[1][63:0], entry_data[0]};
 
-  // head decoders at window positions 0 to 15
-  logic [3:0]  head_length [16];
-  logic [3:0]  head_class [16];
-  logic [63:0] head_argument [16];
-  logic [3:0]  head_float_bytes [16];
-  logic        head_string [16];
-  logic        head_container [16];
-  logic        head_tag [16];
-  logic        head_error [16];
+  // the current head
+  logic [3:0]  head_length;
+  logic [3:0]  head_class;
+  logic [63:0] head_argument;
+  logic [3:0]  head_float_bytes;
+  logic        head_string;
+  logic        head_container;
+  logic        head_tag;
+  logic        head_error;
 
-  for (genvar i = 0; i < 16; i++) begin : g_head
-    head_decode u_decode (
-      .head_bytes(extended_packed[8 * i +: 72]),
-      .format_msgpack(document_format),
-      .head_length(head_length[i]),
-      .item_span(),
-      .item_class(head_class[i]),
-      .argument(head_argument[i]),
-      .float_bytes(head_float_bytes[i]),
-      .is_string(head_string[i]),
-      .is_container(head_container[i]),
-      .is_tag(head_tag[i]),
-      .error(head_error[i])
-    );
-  end
+  head_decode u_decode (
+    .head_bytes(head_bytes),
+    .format_msgpack(document_format),
+    .head_length(head_length),
+    .item_class(head_class),
+    .argument(head_argument),
+    .float_bytes(head_float_bytes),
+    .is_string(head_string),
+    .is_container(head_container),
+    .is_tag(head_tag),
+    .error(head_error)
+  );
 
-  // spans of positions 16 to 31, shifted in by the advance
-  // once the document ends within the window, positions 16 to 31 lie past its
-  // end and their spans are never used, so the same decoders then serve the
-  // next document's first window, chosen a cycle ahead.
-  logic                remaining_within;
-  logic                span_start;
-  logic [6:0]          remaining_next;
-  logic                window_valid_next;
-  logic                span_format;
-  logic [8*WINDOW-1:0] span_source;
-  logic [5:0]          incoming_span [16];
+  // the next head, at window position 0 to 31 before the step
+  logic [4:0]  next_position;
+  logic [71:0] next_bytes;
+  logic [5:0]  next_span;
+  logic [5:0]  start_span;
 
-  assign remaining_within = remaining <= 7'd16;
-  assign span_format = span_start ? format_msgpack : document_format;
-  assign span_source = span_start ? start_packed : extended_packed[8*EXTENDED-1:128];
-
-  for (genvar j = 0; j < 16; j++) begin : g_incoming
-    head_decode u_decode (
-      .head_bytes(span_source[8 * j +: 72]),
-      .format_msgpack(span_format),
-      .head_length(),
-      .item_span(incoming_span[j]),
-      .item_class(),
-      .argument(),
-      .float_bytes(),
-      .is_string(),
-      .is_container(),
-      .is_tag(),
-      .error()
-    );
-  end
+  assign next_position = head_in_window ? head_end[4:0] : item_left[4:0];
+  assign next_bytes = 72'(extended_packed >> {next_position, 3'd0});
+  assign next_span = item_span(next_bytes, document_format);
+  assign start_span = item_span(start_packed[71:0], format_msgpack);
 
   // window advance
-  // only the registered spans, the head position and the document end feed
-  // the advance, so the decoders above stay out of this loop, and every position
-  // is compared against the document end before the one-hot head selection.
-  logic [5:0]  head_end [16];
-  logic [15:0] end_inside;
-  logic [15:0] end_before_document;
-  logic [15:0] position_in_document;
-  logic [5:0]  selected_end;
+  // only registered values feed the advance. the end of the head is kept as a
+  // window position, and the next head is decoded a cycle ahead from the
+  // bytes at that end, so no decoder sits in this loop.
+  logic        remaining_within;
   logic        selected_inside;
   logic        selected_before_document;
   logic        head_mode;
@@ -195,31 +252,17 @@ module lane_window (
   logic        document_ends;
   logic        can_step;
   logic        step;
+  logic [6:0]  remaining_next;
+  logic        window_valid_next;
 
+  assign remaining_within = remaining <= 7'd16;
   assign head_mode = head_in_window && !skip_mode;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      head_end[i] = 6'(i) + window_span[i];
-      end_inside[i] = head_end[i] < 6'd16;
-      end_before_document[i] = {1'b0, head_end[i]} < remaining;
-      position_in_document[i] = 7'(i) < remaining;
-    end
-  end
-
-  always_comb begin
-    selected_end = 6'd0;
-    for (int i = 0; i < 16; i++) begin
-      selected_end = selected_end | (head_select[i] ? head_end[i] : 6'd0);
-    end
-  end
-
-  assign selected_inside = |(head_select & end_inside);
-  assign selected_before_document = |(head_select & end_before_document);
+  assign selected_inside = head_end < 6'd16;
+  assign selected_before_document = {1'b0, head_end} < remaining;
 
   always_comb begin
     if (head_mode && selected_inside) begin
-      advance = selected_before_document ? selected_end[4:0] : remaining[4:0];
+      advance = selected_before_document ? head_end[4:0] : remaining[4:0];
       document_ends = !selected_before_document;
     end else begin
       advance = remaining_within ? remaining[4:0] : 5'd16;
@@ -245,15 +288,15 @@ module lane_window (
   logic        selected_tag;
   logic [3:0]  selected_age;
 
-  assign head_available = head_mode && |(head_select & position_in_document);
-  assign head_fault = head_available && head_error[head_position];
-  assign head_taken = head_available && !head_error[head_position];
-  assign selected_length = head_length[head_position];
-  assign selected_class = head_class[head_position];
-  assign selected_field = head_argument[head_position];
-  assign selected_string = head_string[head_position];
-  assign selected_closed = head_container[head_position] || head_tag[head_position];
-  assign selected_tag = head_tag[head_position];
+  assign head_available = head_mode && {3'd0, head_position} < remaining;
+  assign head_fault = head_available && head_error;
+  assign head_taken = head_available && !head_error;
+  assign selected_length = head_length;
+  assign selected_class = head_class;
+  assign selected_field = head_argument;
+  assign selected_string = head_string;
+  assign selected_closed = head_container || head_tag;
+  assign selected_tag = head_tag;
   assign selected_age = window_age[head_position];
 
   // signed values
@@ -357,31 +400,19 @@ module lane_window (
     end
   end
 
-  // window bytes, spans and ages
+  // window bytes and ages
   logic [8*WINDOW-1:0] window_shifted;
-  logic [31:0]         span_plane [6];
-  logic [15:0]         span_shifted [6];
   logic [127:0]        age_packed;
   logic [63:0]         age_shifted;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      for (int b = 0; b < 6; b++) begin
-        span_plane[b][i] = window_span[i][b];
-        span_plane[b][16 + i] = incoming_span[i][b];
-      end
       age_packed[4 * i +: 4] = window_age[i] + {3'd0, window_age[i] != 4'd15};
       age_packed[64 + 4 * i +: 4] = 4'd0;
     end
   end
 
   assign window_shifted = (8*WINDOW)'(extended_packed >> {advance, 3'd0});
-  // spans shift as bit planes, so that every shift amount is the advance itself
-  always_comb begin
-    for (int b = 0; b < 6; b++) begin
-      span_shifted[b] = 16'(span_plane[b] >> advance);
-    end
-  end
   assign age_shifted = 64'(age_packed >> {advance, 2'd0});
 
   always_ff @(posedge clk) begin
@@ -389,17 +420,9 @@ module lane_window (
       for (int i = 0; i < WINDOW; i++) begin
         window_byte[i] <= start_packed[8 * i +: 8];
       end
-      for (int i = 0; i < 16; i++) begin
-        window_span[i] <= incoming_span[i];
-      end
     end else if (step) begin
       for (int i = 0; i < WINDOW; i++) begin
         window_byte[i] <= window_shifted[8 * i +: 8];
-      end
-      for (int i = 0; i < 16; i++) begin
-        for (int b = 0; b < 6; b++) begin
-          window_span[i][b] <= span_shifted[b][i];
-        end
       end
     end
   end
@@ -441,7 +464,6 @@ module lane_window (
   always_ff @(posedge clk) begin
     if (reset || flushing) begin
       window_valid <= 1'b0;
-      span_start <= 1'b1;
       document_first <= 1'b0;
       end_known <= 1'b0;
       end_in_window <= 1'b0;
@@ -453,7 +475,6 @@ module lane_window (
       document_format <= 1'b0;
     end else if (load) begin
       window_valid <= 1'b1;
-      span_start <= start_remaining <= 7'd16;
       document_first <= 1'b1;
       end_known <= start_end_found;
       end_in_window <= start_slot ? entry_last[1] : entry_last[0];
@@ -465,7 +486,6 @@ module lane_window (
       document_format <= format_msgpack;
     end else begin
       window_valid <= window_valid_next;
-      span_start <= !window_valid_next || remaining_next <= 7'd16;
       remaining <= remaining_next;
       if (step_visible) begin
         document_first <= 1'b0;
@@ -491,31 +511,25 @@ module lane_window (
   end
 
   // item state
-  // the distance to the end of a long item is kept as its payload length
-  // and a small signed adjustment, so that the wide addition happens in the
-  // next cycle and not behind the head selection.
-  logic [33:0] item_left;
-  logic        item_left_near;
-  logic [15:0] end_select;
-  logic [15:0] left_select;
+  logic item_left_near;
 
-  assign item_left = {2'd0, payload_left} + {{28{left_adjust[5]}}, left_adjust};
-  assign item_left_near = item_left < 34'd32;
+  assign item_left_near = item_left < 33'd32;
 
-  always_comb begin
-    end_select = '0;
-    left_select = '0;
-    end_select[selected_end[3:0]] = 1'b1;
-    left_select[item_left[3:0]] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_bytes <= start_packed[71:0];
+      head_end <= start_span;
+    end else if (step && !skip_mode && (head_in_window ? head_end < 6'd32 : item_left_near)) begin
+      head_bytes <= next_bytes;
+      head_end <= {2'd0, next_position[4] ? next_position[3:0] : 4'd0} + next_span;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset || flushing || load) begin
       head_in_window <= 1'b1;
       head_position <= 4'd0;
-      head_select <= 16'd1;
-      payload_left <= '0;
-      left_adjust <= '0;
+      item_left <= '0;
       item_reported <= 1'b0;
       item_string <= 1'b0;
       head_left <= 4'd0;
@@ -523,17 +537,14 @@ module lane_window (
       tag_open <= 1'b0;
     end else if (step && !skip_mode) begin
       if (head_in_window) begin
-        if (selected_end < 6'd16) begin
+        if (head_end < 6'd16) begin
           head_position <= 4'd0;
-          head_select <= 16'd1;
-        end else if (selected_end < 6'd32) begin
-          head_position <= selected_end[3:0];
-          head_select <= end_select;
+        end else if (head_end < 6'd32) begin
+          head_position <= head_end[3:0];
         end else begin
           head_in_window <= 1'b0;
         end
-        payload_left <= selected_string ? selected_field[31:0] : 32'd0;
-        left_adjust <= {2'd0, head_position} + {2'd0, selected_length} - 6'd16;
+        item_left <= {1'b0, selected_field[31:0]} + {28'd0, {1'b0, head_position} + {1'b0, selected_length}} - 33'd16;
         item_reported <= selected_closed;
         item_string <= selected_string;
         head_left <= {1'b0, head_position} + selected_length > 5'd16 ? 4'({1'b0, head_position} + selected_length - 5'd16) : 4'd0;
@@ -543,10 +554,8 @@ module lane_window (
         if (item_left_near) begin
           head_in_window <= 1'b1;
           head_position <= item_left[3:0];
-          head_select <= left_select;
         end
-        payload_left <= 32'(item_left - 34'd16);
-        left_adjust <= '0;
+        item_left <= item_left - 33'd16;
         head_left <= 4'd0;
         item_offset <= item_offset + {1'b0, advance};
       end
@@ -559,12 +568,12 @@ module lane_window (
   logic [15:0] below_payload;
   logic [15:0] below_head_left;
   logic [4:0]  payload_start;
-  logic [33:0] end_distance;
+  logic [32:0] end_distance;
   logic        ended_inside;
   logic        tag_unfinished;
 
   assign payload_start = {1'b0, head_position} + {1'b0, selected_length};
-  assign end_distance = head_in_window ? {30'd0, head_position} : item_left;
+  assign end_distance = head_in_window ? {29'd0, head_position} : item_left;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -575,7 +584,7 @@ module lane_window (
     end
   end
 
-  assign ended_inside = head_taken ? selected_end > {1'b0, advance} : end_distance > {29'd0, advance};
+  assign ended_inside = head_taken ? head_end > {1'b0, advance} : end_distance > {28'd0, advance};
   assign tag_unfinished = head_taken ? selected_tag : tag_open;
 
   always_ff @(posedge clk) begin
@@ -591,7 +600,7 @@ module lane_window (
       step_head <= head_taken;
       step_class <= selected_class;
       step_argument <= selected_argument;
-      step_float_bytes <= head_float_bytes[head_position];
+      step_float_bytes <= head_float_bytes;
       for (int i = 0; i < 16; i++) begin
         step_bytes[8 * i +: 8] <= window_byte[i];
       end
@@ -613,7 +622,7 @@ module lane_window (
         step_item_mask <= below_advance & ~below_head;
         step_payload_mask <= selected_string ? below_advance & ~below_payload : '0;
         step_item_offset <= 6'd0;
-        step_item_end <= selected_closed || selected_end <= {1'b0, advance};
+        step_item_end <= selected_closed || head_end <= {1'b0, advance};
         step_tail_mask <= below_head;
         step_tail_end <= head_position != 4'd0 && !item_reported;
         step_tail_offset <= item_offset;
@@ -622,7 +631,7 @@ module lane_window (
         step_item_mask <= below_advance;
         step_payload_mask <= item_string ? below_advance & ~below_head_left : '0;
         step_item_offset <= item_offset;
-        step_item_end <= !item_reported && end_distance <= {29'd0, advance};
+        step_item_end <= !item_reported && end_distance <= {28'd0, advance};
         step_tail_mask <= '0;
         step_tail_end <= 1'b0;
         step_tail_offset <= 6'd0;
