@@ -1,0 +1,20 @@
+// behavioural model of the kit's integrated clock gate: the enable is
+// latched while CLK is low, so an unknown enable shows up as an unknown clock
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
