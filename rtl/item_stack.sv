@@ -114,19 +114,30 @@ module item_stack #(
     end
   end
 
+  // top count
+  // One decrementer serves every level, because only the top level counts.
+  logic [31:0] top_count;
+  logic [31:0] count_less;
+  logic        count_one;
+  logic        count_two;
+
+  always_comb begin
+    top_count = '0;
+    for (int level = 0; level < STACK_DEPTH; level++) begin
+      top_count = top_count | ({32{top_level[level]}} & count[level]);
+    end
+  end
+
+  assign count_less = top_count - 32'd1;
+  assign count_one = top_count == 32'd1;
+  assign count_two = top_count == 32'd2;
+
   // levels
   for (genvar level = 0; level < STACK_DEPTH; level++) begin : g_level
     logic load;
     logic level_clk;
-    logic path_clk;
-    logic count_one;
-    logic count_two;
-    logic [31:0] count_less;
 
     assign load = push_level[level] || (counted && top_level[level]);
-    assign count_one = count[level] == 32'd1;
-    assign count_two = count[level] == 32'd2;
-    assign count_less = count[level] - 32'd1;
 
     clock_gate u_level_gate (
       .clk         (clk),
@@ -140,7 +151,6 @@ module item_stack #(
     logic        level_value;
     logic        level_last;
     logic        level_exhausted;
-    logic [63:0] level_path;
 
     always_ff @(posedge level_clk) begin
       if (push_level[level]) begin
@@ -165,18 +175,29 @@ module item_stack #(
     assign value_phase[level] = level_value;
     assign last_next[level] = level_last;
     assign exhausted[level] = level_exhausted;
-    assign path[level] = level_path;
 
-    // the path ID is written a cycle after the push, once the key hash is done
-    clock_gate u_path_gate (
-      .clk         (clk),
-      .enable      (path_write[level]),
-      .test_enable (test_enable),
-      .gated_clk   (path_clk)
-    );
+    // the top-level container always has the root path ID
+    if (level == 0) begin : g_root
+      assign path[level] = 64'd0;
+    end else begin : g_path
+      logic        path_clk;
+      logic [63:0] level_path;
 
-    always_ff @(posedge path_clk) begin
-      level_path <= path_write_data;
+      // the path ID is written a cycle after the push, once the key hash is done
+      clock_gate u_path_gate (
+        .clk         (clk),
+        .enable      (path_write[level]),
+        .test_enable (test_enable),
+        .gated_clk   (path_clk)
+      );
+
+      // Path IDs are kept inverted, which suits the library's flops with an
+      // inverting output and saves an inverter on most bits.
+      always_ff @(posedge path_clk) begin
+        level_path <= ~path_write_data;
+      end
+
+      assign path[level] = ~level_path;
     end
   end
 

@@ -31,8 +31,6 @@ module lane_decoder #(
 );
 
   localparam logic [3:0] CLASS_TAG = 4'd8;
-  localparam logic [3:0] KIND_END = 4'd8;
-  localparam logic [3:0] KIND_FLUSHED = 4'd9;
 
   // lane stall
   logic stall;
@@ -172,20 +170,18 @@ module lane_decoder #(
   logic head_good;
   logic head_key;
   logic head_record;
-  logic head_discard;
   logic own_lookup;
 
   assign head_string = step_class == 4'd4 || step_class == 4'd5;
   assign head_good = head_counted && !head_error;
   assign head_key = head_good && role_key;
   assign head_record = head_good && step_class < 4'd6 && !role_key;
-  assign head_discard = head_good && step_class >= 4'd6 && role_value;
   assign own_lookup = head_record && !role_value;
 
   // item in progress across steps
   logic       current_key;
   logic       current_record;
-  logic [3:0] current_kind;
+  logic [2:0] current_class;
   logic       current_first;
 
   // pieces of the step
@@ -215,7 +211,6 @@ module lane_decoder #(
     .clk          (clk),
     .reset        (reset),
     .advance      (advance),
-    .flush        (flushing),
     .piece_valid  (hash_valid),
     .piece_first  (!tail_key && head_key),
     .piece_last   (tail_key || step_item_end),
@@ -228,64 +223,51 @@ module lane_decoder #(
     .child        (child)
   );
 
-  // value entries
-  logic tail_segment;
-  logic head_segment;
-  logic scalar_value;
-  logic continue_segment;
-  logic item_entry;
+  // queue entry of the step
+  // Every lookup is owned by the entry of the step that starts it: a key in
+  // the step where the key ends, any other scalar in its head step. Map values
+  // use the key's decision, string segments the decision of their string.
+  logic       tail_segment;
+  logic       head_segment;
+  logic       scalar_value;
+  logic       continue_segment;
+  logic       key_end;
+  logic       entry_pop;
+  logic       item_cut;
+  logic       item_emit;
+  logic [2:0] item_class;
+  logic       item_last;
+  logic       entry_valid;
+  logic [3:0] tail_first;
+  logic [4:0] tail_count;
+  logic [3:0] item_first;
+  logic [4:0] item_count;
 
   assign tail_segment = tail_piece && current_record && (step_tail_payload_mask != '0 || current_first);
   assign head_segment = head_record && head_string && (step_payload_mask != '0 || step_item_end);
   assign scalar_value = head_record && !head_string;
   assign continue_segment = continuation && current_record
                             && (step_payload_mask != '0 || (step_item_end && current_first));
-  assign item_entry = head_segment || scalar_value || head_discard || continue_segment;
-
-  logic         tail_entry_valid;
-  logic [3:0]   tail_entry_kind;
-  logic [4:0]   tail_entry_count;
-  logic [127:0] tail_entry_value;
-  logic         tail_entry_pop;
-  logic         item_entry_valid;
-  logic [3:0]   item_entry_kind;
-  logic         item_entry_last;
-  logic [4:0]   item_entry_count;
-  logic [127:0] item_entry_value;
-  logic         item_entry_pop;
-  logic         item_entry_emit;
+  assign key_end = tail_key || ((head_key || continue_key) && step_item_end);
+  assign entry_pop = key_end || own_lookup;
+  // The item piece of a step in which the document ends inside that item
+  // would be cut short, so it is never sent.
+  assign item_cut = step_document_end && !step_item_end;
+  assign item_emit = (head_segment || scalar_value || continue_segment) && !item_cut;
+  assign item_class = continuation ? current_class : step_class[2:0];
+  assign item_last = scalar_value || step_item_end;
+  assign entry_valid = tail_segment || item_emit || entry_pop || document_end;
 
   value_format u_format (
-    .clk              (clk),
-    .reset            (reset),
-    .advance          (advance),
-    .flush            (flushing),
-    .step_bytes       (step_bytes),
-    .step_argument    (step_argument),
-    .step_float_bytes (step_float_bytes),
-    .tail_valid       (tail_segment),
-    .tail_kind        (current_kind),
-    .tail_mask        (step_tail_payload_mask),
-    .tail_pop         (current_first),
-    .item_valid       (item_entry),
-    .item_scalar      (scalar_value),
-    .item_kind        (continuation ? current_kind : step_class + 4'd1),
-    .item_mask        (step_payload_mask),
-    .item_last        (scalar_value || step_item_end),
-    .item_pop         (!continuation || current_first),
-    .item_emit        (!head_discard),
-    .tail_entry_valid (tail_entry_valid),
-    .tail_entry_kind  (tail_entry_kind),
-    .tail_entry_count (tail_entry_count),
-    .tail_entry_value (tail_entry_value),
-    .tail_entry_pop   (tail_entry_pop),
-    .item_entry_valid (item_entry_valid),
-    .item_entry_kind  (item_entry_kind),
-    .item_entry_last  (item_entry_last),
-    .item_entry_count (item_entry_count),
-    .item_entry_value (item_entry_value),
-    .item_entry_pop   (item_entry_pop),
-    .item_entry_emit  (item_entry_emit)
+    .tail_mask   (step_tail_payload_mask),
+    .item_mask   (step_payload_mask),
+    .item_scalar (scalar_value),
+    .item_class  (step_class),
+    .float_bytes (step_float_bytes),
+    .tail_first  (tail_first),
+    .tail_count  (tail_count),
+    .item_first  (item_first),
+    .item_count  (item_count)
   );
 
   always_ff @(posedge clk) begin
@@ -303,7 +285,7 @@ module lane_decoder #(
 
   always_ff @(posedge clk) begin
     if (head) begin
-      current_kind <= step_class + 4'd1;
+      current_class <= step_class[2:0];
       current_first <= !head_segment;
     end else if (continue_segment) begin
       current_first <= 1'b0;
@@ -334,28 +316,26 @@ module lane_decoder #(
   end
 
   // second stage registers
+  // A flush does not clear the lookups of this stage, because their entries
+  // are already queued and wait for the decisions.
   logic [7:0] cycle;
   logic       stage_own_lookup;
   logic       stage_root;
   logic       stage_push;
   logic       stage_push_value;
-  logic       stage_end;
-  logic       stage_dropped;
   logic       stage_measure;
   logic [7:0] stage_age;
   logic [7:0] stage_stamp;
   logic [STACK_DEPTH-1:0] stage_push_level;
 
   always_ff @(posedge clk) begin
-    if (reset || flushing) begin
+    if (reset) begin
       stage_own_lookup <= 1'b0;
       stage_push <= 1'b0;
-      stage_end <= 1'b0;
       stage_measure <= 1'b0;
     end else if (advance) begin
       stage_own_lookup <= own_lookup;
       stage_push <= push;
-      stage_end <= document_end;
       stage_measure <= head_key && step_item_end;
     end
   end
@@ -364,7 +344,6 @@ module lane_decoder #(
     if (advance) begin
       stage_root <= role_top;
       stage_push_value <= role_value;
-      stage_dropped <= dropped;
       stage_age <= step_head_age;
       stage_stamp <= cycle;
       stage_push_level <= push_level;
@@ -373,98 +352,66 @@ module lane_decoder #(
   end
 
   // lookups and path IDs
-  logic        fire;
   logic        stage_lookup;
   logic        generate_lookup;
   logic [63:0] generate_id;
 
-  assign fire = advance && !flushing;
-  assign stage_lookup = fire && stage_own_lookup;
+  assign stage_lookup = advance && stage_own_lookup;
   assign generate_lookup = child_valid || stage_lookup;
   assign generate_id = child_valid ? child_next : stage_root ? 64'd0 : path_read_data;
 
-  assign path_write = fire && stage_push ? stage_push_level : '0;
+  assign path_write = advance && stage_push ? stage_push_level : '0;
   assign path_write_data = stage_root ? 64'd0
                          : stage_push_value ? (child_valid ? child_next : child)
                          : path_read_data;
 
-  // decisions owed to entries
-  // Every lookup has exactly one entry that takes its decision. A key whose
-  // value is a container, or a key or value cut off by the document end or a
-  // flush, gets an entry that takes the decision and sends nothing.
-  logic [1:0] owed;
-  logic [1:0] claims;
-  logic [1:0] owed_total;
-  logic       end_discard;
-  logic       discard_pending;
-  logic       idle_discard;
-  logic       flushed_write;
+  // record queue
+  logic flushed_write;
+  logic write_valid;
 
-  assign claims = {1'b0, fire && tail_entry_valid && tail_entry_pop}
-                + {1'b0, fire && item_entry_valid && item_entry_pop};
-  assign owed_total = owed + {1'b0, generate_lookup} - claims;
-  assign end_discard = fire && stage_end && owed_total != 2'd0;
-  assign idle_discard = discard_pending && has_room;
   assign flushed_write = flushed_pending && !flushing && has_room;
-
-  always_ff @(posedge clk) begin
-    if (reset || flushing) begin
-      owed <= 2'd0;
-    end else begin
-      owed <= owed_total - {1'b0, end_discard};
-    end
-  end
+  assign write_valid = (take && entry_valid) || flushed_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      discard_pending <= 1'b0;
       flushed_pending <= 1'b0;
-    end else begin
-      if (flushing && owed != 2'd0) begin
-        discard_pending <= 1'b1;
-      end else if (idle_discard) begin
-        discard_pending <= 1'b0;
-      end
-      if (flushing) begin
-        flushed_pending <= 1'b1;
-      end else if (flushed_write) begin
-        flushed_pending <= 1'b0;
-      end
+    end else if (flushing) begin
+      flushed_pending <= 1'b1;
+    end else if (flushed_write) begin
+      flushed_pending <= 1'b0;
     end
   end
 
-  // record queue writes: tail segment, item entry, document or flush record
-  logic [2:0] write_valid;
-  logic       write_item;
-
-  assign write_item = fire && item_entry_valid;
-  assign write_valid[0] = fire && tail_entry_valid;
-  assign write_valid[1] = write_item || end_discard || idle_discard;
-  assign write_valid[2] = (fire && stage_end) || flushed_write;
-
   record_queue u_queue (
-    .clk           (clk),
-    .reset         (reset),
-    .test_enable   (test_enable),
-    .lane_number   (lane_number),
-    .write_valid   (write_valid),
-    .write_kind    ({flushed_write ? KIND_FLUSHED : KIND_END, item_entry_kind, tail_entry_kind}),
-    .write_last    ({1'b1, item_entry_last, 1'b1}),
-    .write_dropped ({!flushed_write && stage_dropped, 1'b0, 1'b0}),
-    .write_decided ({1'b0, 1'b1, 1'b1}),
-    .write_pop     ({1'b0, write_item ? item_entry_pop : 1'b1, tail_entry_pop}),
-    .write_emit    ({1'b1, write_item && item_entry_emit, 1'b1}),
-    .write_count   ({5'd0, item_entry_count, tail_entry_count}),
-    .write_value   ({item_entry_value, tail_entry_value}),
-    .nearly_full   (nearly_full),
-    .has_room      (has_room),
-    .result_valid  (result_valid),
-    .result_hit    (result_hit),
-    .result_column (result_column),
-    .record_valid  (record_valid),
-    .record_data   (record_data),
-    .record_units  (record_units),
-    .record_ready  (record_ready)
+    .clk            (clk),
+    .reset          (reset),
+    .test_enable    (test_enable),
+    .lane_number    (lane_number),
+    .write_valid    (write_valid),
+    .write_bytes    (step_bytes),
+    .write_argument (step_argument),
+    .write_pop      (!flushed_write && entry_pop),
+    .tail_emit      (!flushed_write && tail_segment),
+    .tail_text      (current_class[0]),
+    .tail_first     (tail_first),
+    .tail_count     (tail_count),
+    .item_emit      (!flushed_write && item_emit),
+    .item_class     (item_class),
+    .item_last      (item_last),
+    .item_first     (item_first),
+    .item_count     (item_count),
+    .end_valid      (flushed_write || document_end),
+    .end_flush      (flushed_write),
+    .end_dropped    (!flushed_write && dropped),
+    .nearly_full    (nearly_full),
+    .has_room       (has_room),
+    .result_valid   (result_valid),
+    .result_hit     (result_hit),
+    .result_column  (result_column),
+    .record_valid   (record_valid),
+    .record_data    (record_data),
+    .record_units   (record_units),
+    .record_ready   (record_ready)
   );
 
   always_ff @(posedge clk) begin
@@ -473,8 +420,8 @@ module lane_decoder #(
       count_error <= 1'b0;
       count_flush <= 1'b0;
     end else begin
-      count_document <= fire && stage_end && !stage_dropped;
-      count_error <= fire && stage_end && stage_dropped;
+      count_document <= document_end && !dropped;
+      count_error <= document_end && dropped;
       count_flush <= flushed_write;
     end
   end
@@ -562,10 +509,8 @@ module lane_decoder #(
       else $error("path table result out of step with the taken lookups");
       assert (!(child_valid && stage_lookup))
       else $error("two lookups in one cycle");
-      assert (owed + {1'b0, generate_lookup} >= claims && owed_total - {1'b0, end_discard} <= 2'd1)
-      else $error("column decisions out of step with their entries");
-      assert (!(end_discard && write_item))
-      else $error("document end discard meets an item entry");
+      assert (!(key_end && own_lookup))
+      else $error("two lookups owned by one step");
     end
   end
 

@@ -133,7 +133,7 @@ module lane_window (
   // window
   logic         window_valid;
   logic [7:0]   window_byte [WINDOW];
-  logic [3:0]   window_age [16];
+  logic [4:0]   age_reach [15];
   logic [3:0]   follow_offset;
   logic         document_format;
   logic         document_first;
@@ -149,7 +149,8 @@ module lane_window (
   logic [3:0]   head_position;
   logic [71:0]  head_bytes;
   logic [5:0]   head_end;
-  logic [32:0]  item_left;
+  logic [27:0]  item_blocks;
+  logic [5:0]   item_rest;
   logic         item_reported;
   logic         item_string;
   logic [3:0]   head_left;
@@ -195,7 +196,9 @@ module lane_window (
     end
   end
 
-  assign follow_source = {entry_data[1], entry_data[0]};
+  // slot 0 is read without the bypass. it is empty in a step only when the
+  // document end is in the window, and the follow bytes then lie past the end.
+  assign follow_source = {entry_data[1], slot_data[0]};
   assign follow_packed = 128'(follow_source >> {follow_offset, 3'd0});
   assign extended_packed = {follow_packed, window_packed};
 
@@ -229,14 +232,33 @@ module lane_window (
     .error(head_error)
   );
 
+  // bytes left of a long item
+  // the count is kept as 16 * item_blocks + item_rest, with item_rest signed,
+  // so that taking a head needs no carry across the length.
+  logic [7:0] item_tail;
+  logic       item_far;
+
+  assign item_tail = {2'd0, item_blocks[1:0], 4'd0} + {{2{item_rest[5]}}, item_rest};
+  assign item_far = item_blocks[27:2] != 26'd0;
+
   // the next head, at window position 0 to 31 before the step
   logic [4:0]  next_position;
   logic [71:0] next_bytes;
   logic [5:0]  next_span;
   logic [5:0]  start_span;
 
-  assign next_position = head_in_window ? head_end[4:0] : item_left[4:0];
-  assign next_bytes = 72'(extended_packed >> {next_position, 3'd0});
+  assign next_position = head_in_window ? head_end[4:0] : item_tail[4:0];
+
+  logic [191:0] next_by16;
+  logic [127:0] next_by8;
+  logic [95:0]  next_by4;
+  logic [79:0]  next_by2;
+
+  assign next_by16 = next_position[4] ? extended_packed[128 +: 192] : extended_packed[0 +: 192];
+  assign next_by8 = next_position[3] ? next_by16[64 +: 128] : next_by16[0 +: 128];
+  assign next_by4 = next_position[2] ? next_by8[32 +: 96] : next_by8[0 +: 96];
+  assign next_by2 = next_position[1] ? next_by4[16 +: 80] : next_by4[0 +: 80];
+  assign next_bytes = next_position[0] ? next_by2[8 +: 72] : next_by2[0 +: 72];
   assign next_span = item_span(next_bytes, document_format);
   assign start_span = item_span(start_packed[71:0], format_msgpack);
 
@@ -297,7 +319,17 @@ module lane_window (
   assign selected_string = head_string;
   assign selected_closed = head_container || head_tag;
   assign selected_tag = head_tag;
-  assign selected_age = window_age[head_position];
+
+  // age falls with position, so one count of positions per age gives the
+  // age of any position
+  always_comb begin
+    selected_age = 4'd0;
+    for (int k = 0; k < 15; k++) begin
+      if (age_reach[k] > {1'b0, head_position}) begin
+        selected_age = 4'(k + 1);
+      end
+    end
+  end
 
   // signed values
   // a CBOR negative integer carries n for the value -1 - n, and MessagePack
@@ -400,20 +432,21 @@ module lane_window (
     end
   end
 
-  // window bytes and ages
+  // window bytes
   logic [8*WINDOW-1:0] window_shifted;
-  logic [127:0]        age_packed;
-  logic [63:0]         age_shifted;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      age_packed[4 * i +: 4] = window_age[i] + {3'd0, window_age[i] != 4'd15};
-      age_packed[64 + 4 * i +: 4] = 4'd0;
-    end
-  end
+  // advance is 16 only with its low bits clear, so the 16-byte move is a
+  // separate last stage
+  logic [247:0] window_by8;
+  logic [215:0] window_by4;
+  logic [199:0] window_by2;
+  logic [191:0] window_by1;
 
-  assign window_shifted = (8*WINDOW)'(extended_packed >> {advance, 3'd0});
-  assign age_shifted = 64'(age_packed >> {advance, 2'd0});
+  assign window_by8 = advance[3] ? extended_packed[64 +: 248] : extended_packed[0 +: 248];
+  assign window_by4 = advance[2] ? window_by8[32 +: 216] : window_by8[0 +: 216];
+  assign window_by2 = advance[1] ? window_by4[16 +: 200] : window_by4[0 +: 200];
+  assign window_by1 = advance[0] ? window_by2[8 +: 192] : window_by2[0 +: 192];
+  assign window_shifted = advance[4] ? extended_packed[128 +: 192] : window_by1;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -427,18 +460,31 @@ module lane_window (
     end
   end
 
+  // positions 0 to 15 with age k + 1 or more
+  // every cycle moves each count one age up, and a step moves the positions
+  // down by the advance. the last count keeps ages 15 and above.
+  logic [5:0] reach_moved [15];
+
+  always_comb begin
+    for (int k = 0; k < 15; k++) begin
+      reach_moved[k] = {1'b0, age_reach[k]} - {1'b0, advance};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || flushing || load) begin
-      for (int i = 0; i < 16; i++) begin
-        window_age[i] <= 4'd0;
+      for (int k = 0; k < 15; k++) begin
+        age_reach[k] <= 5'd0;
       end
     end else if (step) begin
-      for (int i = 0; i < 16; i++) begin
-        window_age[i] <= age_shifted[4 * i +: 4];
+      age_reach[0] <= 5'd16 - advance;
+      for (int k = 1; k < 15; k++) begin
+        age_reach[k] <= reach_moved[k - 1][5] ? 5'd0 : reach_moved[k - 1][4:0];
       end
     end else if (window_valid && !stall) begin
-      for (int i = 0; i < 16; i++) begin
-        window_age[i] <= age_packed[4 * i +: 4];
+      age_reach[0] <= 5'd16;
+      for (int k = 1; k < 15; k++) begin
+        age_reach[k] <= age_reach[k - 1];
       end
     end
   end
@@ -513,7 +559,7 @@ module lane_window (
   // item state
   logic item_left_near;
 
-  assign item_left_near = item_left < 33'd32;
+  assign item_left_near = !item_far && (item_tail[7] || item_tail[6:5] == 2'd0);
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -529,7 +575,8 @@ module lane_window (
     if (reset || flushing || load) begin
       head_in_window <= 1'b1;
       head_position <= 4'd0;
-      item_left <= '0;
+      item_blocks <= '0;
+      item_rest <= 6'd0;
       item_reported <= 1'b0;
       item_string <= 1'b0;
       head_left <= 4'd0;
@@ -544,7 +591,8 @@ module lane_window (
         end else begin
           head_in_window <= 1'b0;
         end
-        item_left <= {1'b0, selected_field[31:0]} + {28'd0, {1'b0, head_position} + {1'b0, selected_length}} - 33'd16;
+        item_blocks <= selected_field[31:4];
+        item_rest <= {2'd0, selected_field[3:0]} + {2'd0, head_position} + {2'd0, selected_length} - 6'd16;
         item_reported <= selected_closed;
         item_string <= selected_string;
         head_left <= {1'b0, head_position} + selected_length > 5'd16 ? 4'({1'b0, head_position} + selected_length - 5'd16) : 4'd0;
@@ -553,9 +601,9 @@ module lane_window (
       end else begin
         if (item_left_near) begin
           head_in_window <= 1'b1;
-          head_position <= item_left[3:0];
+          head_position <= item_rest[3:0];
         end
-        item_left <= item_left - 33'd16;
+        item_blocks <= item_blocks - 28'd1;
         head_left <= 4'd0;
         item_offset <= item_offset + {1'b0, advance};
       end
@@ -568,12 +616,13 @@ module lane_window (
   logic [15:0] below_payload;
   logic [15:0] below_head_left;
   logic [4:0]  payload_start;
-  logic [32:0] end_distance;
+  logic        end_beyond;
   logic        ended_inside;
   logic        tag_unfinished;
 
   assign payload_start = {1'b0, head_position} + {1'b0, selected_length};
-  assign end_distance = head_in_window ? {29'd0, head_position} : item_left;
+  assign end_beyond = head_in_window ? {1'b0, head_position} > advance
+                                     : item_far || (!item_tail[7] && item_tail[6:0] > {2'd0, advance});
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -584,7 +633,7 @@ module lane_window (
     end
   end
 
-  assign ended_inside = head_taken ? head_end > {1'b0, advance} : end_distance > {28'd0, advance};
+  assign ended_inside = head_taken ? head_end > {1'b0, advance} : end_beyond;
   assign tag_unfinished = head_taken ? selected_tag : tag_open;
 
   always_ff @(posedge clk) begin
@@ -631,7 +680,7 @@ module lane_window (
         step_item_mask <= below_advance;
         step_payload_mask <= item_string ? below_advance & ~below_head_left : '0;
         step_item_offset <= item_offset;
-        step_item_end <= !item_reported && end_distance <= {28'd0, advance};
+        step_item_end <= !item_reported && !end_beyond;
         step_tail_mask <= '0;
         step_tail_end <= 1'b0;
         step_tail_offset <= 6'd0;

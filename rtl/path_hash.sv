@@ -2,7 +2,6 @@ module path_hash (
   input  logic         clk,
   input  logic         reset,
   input  logic         advance,
-  input  logic         flush,
   input  logic         piece_valid,
   input  logic         piece_first,
   input  logic         piece_last,
@@ -15,15 +14,15 @@ module path_hash (
   output logic [63:0]  child
 );
 
-  localparam logic [63:0] BIT_CONSTANT [8] = '{
-    64'hFBD4A203E4C409DB,
-    64'h583956D7E450298D,
-    64'h0AD405E1DC10C575,
-    64'h01ABDE40C1812D79,
-    64'h1512562CB02B570D,
-    64'h4CC05C866CBA6E50,
+  localparam logic [511:0] BIT_CONSTANT = {
+    64'h91B632D6FF5D9D60,
     64'hD5A8F44C7AF1BC15,
-    64'h91B632D6FF5D9D60
+    64'h4CC05C866CBA6E50,
+    64'h1512562CB02B570D,
+    64'h01ABDE40C1812D79,
+    64'h0AD405E1DC10C575,
+    64'h583956D7E450298D,
+    64'hFBD4A203E4C409DB
   };
 
   // Input bits that feed output bit o of the position-rotated byte sum:
@@ -32,7 +31,7 @@ module path_hash (
     logic [127:0] bits;
     for (int w = 0; w < 16; w++) begin
       for (int i = 0; i < 8; i++) begin
-        bits[8 * w + i] = BIT_CONSTANT[i][(o - w + 64) % 64];
+        bits[8 * w + i] = BIT_CONSTANT[64 * i + (o - w + 64) % 64];
       end
     end
     return bits;
@@ -74,7 +73,7 @@ module path_hash (
   logic [5:0]  stage_amount;
 
   always_ff @(posedge clk) begin
-    if (reset || flush) begin
+    if (reset) begin
       stage_valid <= 1'b0;
     end else if (advance) begin
       stage_valid <= piece_valid;
@@ -96,7 +95,7 @@ module path_hash (
   logic [63:0]  rotated;
   logic [63:0]  parent_mix;
 
-  assign fire = stage_valid && advance && !flush;
+  assign fire = stage_valid && advance;
   assign doubled = {stage_sum, stage_sum} << stage_amount;
   assign rotated = doubled[127:64];
   assign parent_mix = {parent_path[62:0], parent_path[63]} ^ (parent_path >> 9);
