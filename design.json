@@ -68,9 +68,23 @@
       "tb/docdec_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixes",
+      "+test=item17",
+      "+test=errors",
+      "+test=fab_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=review"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/docdec_model.py",

@@ -1,5 +1,5 @@
 module docdec #(
-  parameter int STACK_DEPTH = 16
+  parameter int STACK_DEPTH = 12
 ) (
   input  logic         core_clk,
   input  logic         fab_clk,
