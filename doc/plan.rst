@@ -202,17 +202,50 @@ Port budgets
      - 6 ns of the 10 ns ``ring_clk`` period
 
 The two pass-through stages sit in placement regions at the west and east
-edges at mid-height, so the full 1.0 ns between them covers about 220 um of
+edges at mid-height, so the full 1.0 ns between them covers about 280 um of
 wire, mainly on M6, and neither stage lands among the lane macros.
 
 Size
 ----
 
-The stack holds about 100 bits a level (32-bit count, container type, phase,
-64-bit path ID), about 1,500 cells a level over four lanes, so
-``STACK_DEPTH`` (12 to 24) is the main size setting. It is set from the
-first full-size synthesis so that the placed cell count comes nearest the
-planned 52,000.
+The planned 52,000 cells did not hold. The first full-size synthesis gave
+164,903 cells at ``STACK_DEPTH`` 16, so the depth is set to 12, the smallest
+that the architecture allows, and the window and record queue were cut down
+without changing their function. The planned size is corrected to the
+synthesized count below, about 2.2 times the first plan. The per-unit counts
+come from synthesis of each unit alone, which maps a little larger than the
+flat netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (one lane unless marked)
+     - Cells
+     - Flops
+   * - ``lane_window`` with ``head_decode``
+     - 12,409
+     - 1,106
+   * - decoder back end (stack of 12 levels, hash, queue, records)
+     - 12,702
+     - 2,879
+   * - ``lane_fifo``
+     - 2,342
+     - 736
+   * - ``path_table``, ``lane_registers``, ``ring_stop``
+     - 2,407
+     - about 500
+   * - ``merge`` (block)
+     - 6,748
+     - 1,053
+   * - whole block, flat synthesis
+     - 114,202
+     - 22,446
+
+The window and the back end hold most of the cells: a 48-byte stream buffer
+with a byte-granular shift, the head decode and the advance loop, and a
+record queue that keeps the window bytes of each step until its decision
+returns. The stack holds about 100 bits a level, so each level of
+``STACK_DEPTH`` costs about 1,100 cells over four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +256,15 @@ planned 52,000.
      - 2,247 um2
    * - ``fakeram_256x64``, 8 of 16.72 x 42.0 um
      - 5,618 um2
-   * - standard cells at the planned 52,000 (scan flops counted)
-     - about 7,700 um2
+   * - standard cells, flops counted as ``SDFHx1``
+     - 17,822 um2
    * - core at 52% utilization
-     - about 29,900 um2, 219 x 137 um at 1.6:1
+     - 49,400 um2, about 281 x 176 um at 1.6:1
 
 Utilization is the standard-cell area of the synthesized netlist with its
 flops counted as scan flops, plus the macro area, over the core area. The
-outline follows from the first full-size synthesis and is fixed at RTL
-freeze.
+floorplan script derives the outline from the synthesized netlist, and the
+outline is fixed at RTL freeze.
 
 Floorplan
 ---------

@@ -31,3 +31,14 @@ figure that the stage does not give.
      - \-
      - \-
      - r01_first_synthesis.rst
+   * - 2
+     - b99f80f
+     - synthesis
+     - 114,202
+     - 16,186
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r02_size_cuts.rst
