@@ -1,0 +1,89 @@
+export DESIGN_TOP := docdec
+export FLOW_BUILD := build/flow
+export NUM_THREADS ?= 8
+
+# kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB := $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_LEF := $(PLATFORM_DIR)/lef
+TECH_DIR := $(FLOW_BUILD)/tech
+export TECH_LEF := $(TECH_DIR)/asap7_tech_m7.lef
+export TRACKS_TCL := $(TECH_DIR)/make_tracks.tcl
+export RC_TCL := $(TECH_DIR)/setRC.tcl
+
+# cells and macros
+export VT_PRIMARY := L
+export VT_REPAIR := SL
+export CELL_LEFS := $(foreach vt,$(VT_PRIMARY) $(VT_REPAIR),$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAMES := fakeregfile_128x64 fakeram_256x64
+export MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_LEF)/$(macro).lef)
+export MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_LIB)/$(macro).lib)
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+export TIE_LOW := TIELOx1_ASAP7_75t_L L
+export BUFFER_CELL := BUFx2_ASAP7_75t_L
+export SCAN_FLOP := SDFHx1_ASAP7_75t_L
+export FLOP_PATTERN := DFF[HL]QN*
+
+# corner libraries (slow SS 0.63 V 100 C, fast FF 0.77 V 25 C)
+corner_libs = $(foreach vt,$(2),\
+  $(PLATFORM_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export SLOW_LIBS := $(call corner_libs,SS,$(VT_PRIMARY) $(VT_REPAIR))
+export FAST_LIBS := $(call corner_libs,FF,$(VT_PRIMARY) $(VT_REPAIR))
+
+# the platform's own dont-use list, plus the flop without a scan twin
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# synthesis
+SYNTH_LIB_DIR := $(FLOW_BUILD)/lib
+export SYNTH_LIBS := $(patsubst %.gz,%,$(addprefix $(SYNTH_LIB_DIR)/,$(notdir $(call corner_libs,SS,$(VT_PRIMARY)))))
+export LATCH_MAP := $(PLATFORM_DIR)/yoSys/cells_latch_L.v
+export SYNTH_PERIOD_PS := 1250
+
+# floorplan
+export CORE_UTILIZATION := 0.52
+export DIE_ASPECT := 1.6
+export CORE_MARGIN := 2.16
+export NORTH_BAND := 7.56
+export SOUTH_STRIP := 9.0
+export LANE_BAND_MIN := 40.0
+export FIFO_CHANNEL := 10.0
+export TABLE_CHANNEL := 12.0
+export MACRO_HALO := 1.08
+export MOUTH_DEPTH := 2.16
+export TAP_DISTANCE := 25
+export LANE_PATTERN := u_lane%d[./]*
+export FIFO_MACRO := fakeregfile_128x64
+export TABLE_MACRO := fakeram_256x64
+# the east stage drives pass_out directly, so synthesis names its flops after the port
+export PASS_WEST_PATTERNS := *stage_west*
+export PASS_EAST_PATTERNS := *stage_east* pass_out*_reg
+export PASS_REGION_HEIGHT := 36.0
+export PASS_REGION_DENSITY := 0.45
+export PIN_LAYER_NORTH_SOUTH := M5
+export PIN_LAYER_EAST_WEST := M4
+
+# power grid: strap width, spacing and pitch in um
+export RAIL_WIDTH := 0.018
+export M5_STRAP := 0.12 0.072 5.4
+export M6_STRAP := 0.288 0.096 4.32
+export M7_STRAP := 0.544 0.144 4.608
+export GRID_TRACK_SHARE := 0.35
+
+# routing layers, read from placement on
+export MIN_ROUTING_LAYER := M2
+export MIN_CLOCK_LAYER := M4
+export MAX_ROUTING_LAYER := M7
+export ROUTING_ADJUSTMENT := 0.25
+
+# placement
+export PLACE_DENSITY := 0.62
+# the margin covers what legalization after setup repair gives back
+export SETUP_MARGIN_PS := 20
+export SLVT_SHARE := 0.35
+export GRT_ESTIMATE ?= 1
