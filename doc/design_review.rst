@@ -59,14 +59,14 @@ Bench runs are named as in ``design.json``.
      - high
      - Two-way flush handshake. Each side holds its pointers at zero until it
        has seen the other side's flush done.
-     - bench ``resets``
+     - bench ``fab_reset`` and ``core_reset``
    * - R7
      - Ring writes are lost to the table clear, and a ring read hangs while
        the core is in reset.
      - high
      - Lane stops see core reset and the clear through synchronizers and
        answer busy. A write is answered done only once it is in the table.
-     - bench ``resets`` and ``ring``
+     - bench ``core_reset``, ``ring_reset`` and ``ring``
    * - R8
      - The window advance ignores the document end, so a truncated item
        swallows the next documents.
@@ -79,12 +79,12 @@ Bench runs are named as in ``design.json``.
      - high
      - Every document ends with an end-of-document record, complete or
        dropped, or is cut by a lane-flushed record.
-     - bench ``errors`` and ``resets``
+     - bench ``errors``, ``fab_reset`` and ``core_reset``
    * - R10
      - CBOR tags are counted as items, so maps close early.
      - high
      - A tag is a prefix that counts nothing and changes no phase.
-     - bench ``mix`` and ``review``
+     - bench ``mixes`` and ``review``
    * - R11
      - 128-bit records throttle the lanes below 64 bytes a cycle.
      - high
@@ -98,20 +98,22 @@ Bench runs are named as in ``design.json``.
      - Full-height M5 straps share the vertical current. The project's IR
        script also computes the drop fed at the strap ends and holds it to
        3%.
-     - IR script (not built yet)
+     - ``scripts/ir_end_fed.py`` and ``scripts/check_share.py``
    * - R13
      - The planned cell count is low for the function.
      - medium
      - ``STACK_DEPTH`` is set from the first full-size synthesis, and the
-       planned size is corrected in the plan if still off.
-     - first synthesis, utilization check in CI
+       planned size is corrected in the plan if still off. The first
+       synthesis gave 164,903 cells, so the depth is 12 and the plan
+       carries the measured size.
+     - runs 1 and 2, ``scripts/check_floorplan.py`` in CI
    * - R14
      - After a core reset, the DMA (not reset) sends the rest of an
        interrupted document, and the lane decodes it as a new document.
      - high
      - The fab side discards the rest of a document begun before a
        core-initiated flush, through its tlast beat.
-     - bench ``resets``
+     - bench ``core_reset``
    * - R15
      - A string truncated by its document end leaves a header whose count
        was sent before the lane saw the end, breaking the framing of every
@@ -126,8 +128,8 @@ Bench runs are named as in ``design.json``.
      - high
      - A head that shares a step with the previous item's tail is taken in
        that step, and the finished hash reaches the pushed level.
-     - bench ``mix``: a run of 17-byte items at 16 bytes a cycle, a 17-byte
-       key followed by a map
+     - bench ``item17`` (a run of 17-byte items at 16 bytes a cycle) and
+       ``mixes`` (a 17-byte key followed by a map)
    * - R17
      - A reset cannot produce an end-of-document record for each document it
        drops, because neither side knows how many there were.
@@ -135,7 +137,7 @@ Bench runs are named as in ``design.json``.
      - After each flush a lane sends one lane-flushed record, on which the
        column writer discards the lane's open documents. FLUSHES counts
        flushes.
-     - bench ``resets``
+     - bench ``fab_reset`` and ``core_reset``
    * - R18
      - A block with more than 3% of drop in its real, end-fed connection
        passes sign-off.
@@ -143,4 +145,5 @@ Bench runs are named as in ``design.json``.
      - The project's IR script fails above 3% with the feeds at the strap
        ends, and the M5 straps are sized for it before the outline is
        frozen.
-     - IR script (not built yet)
+     - ``scripts/ir_end_fed.py``, which fails at 3.9% on the first
+       placement (open, listed in ``signoff/pending``)

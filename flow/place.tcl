@@ -254,6 +254,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 
 if {$stop eq "global"} {
+  write_db $build/ci_place.odb
   finish $build/reports/ci_place.txt
   exit 0
 }

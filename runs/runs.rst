@@ -42,3 +42,14 @@ figure that the stage does not give.
      - \-
      - \-
      - r02_size_cuts.rst
+   * - 3
+     - 4047237
+     - placement
+     - 119,972
+     - 16,962
+     - 19.7 / 166.4
+     - 0.0
+     - -20.2 (ideal clocks)
+     - 0
+     - \-
+     - r03_first_placement.rst
