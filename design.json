@@ -8,6 +8,8 @@
     "rtl/ram_256x64.sv",
     "rtl/pass_through.sv",
     "rtl/lane_decoder_segment.sv",
+    "rtl/flush_handshake.sv",
+    "rtl/gray_receive.sv",
     "rtl/lane_fifo_read.sv",
     "rtl/lane_fifo_write.sv",
     "rtl/lane_fifo.sv",

@@ -27,22 +27,6 @@ module lane_fifo_read (
   output logic              flushing
 );
 
-  localparam int REQUEST_CYCLES = 16;
-  localparam int CLEAN_CYCLES = 8;
-
-  function automatic logic [7:0] to_gray(input logic [7:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [7:0] from_gray(input logic [7:0] value);
-    logic [7:0] result;
-    result[7] = value[7];
-    for (int i = 6; i >= 0; i--) begin
-      result[i] = result[i+1] ^ value[i];
-    end
-    return result;
-  endfunction
-
   // fab side, synchronized
   logic [7:0] write_gray_seen;
   logic [3:0] sideband_write_gray_seen;
@@ -58,79 +42,38 @@ module lane_fifo_read (
   );
 
   // flush handshake
-  // core_request ends after the table clear and at least REQUEST_CYCLES, so the
-  // fab side has seen it and zeroed its pointers before a stale acknowledge can
-  // end it.
-  logic       core_request_next;
-  logic [4:0] request_timer;
-  logic       responding;
-  logic       responding_next;
-  logic       core_acknowledge_next;
-  logic [3:0] clean_timer;
-  logic       active;
-  logic       active_next;
+  // core_request is also held through the table clear, so tready on the fab
+  // side stays low until the clear has ended
+  logic active;
+  logic active_next;
 
-  always_comb begin
-    core_request_next = core_request;
-    if (core_request && request_timer == 5'(REQUEST_CYCLES - 1) && fab_acknowledge_seen && !tables_clearing) begin
-      core_request_next = 1'b0;
-    end
+  flush_handshake u_flush (
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .hold_request    (tables_clearing),
+    .far_request     (fab_request_seen),
+    .far_acknowledge (fab_acknowledge_seen),
+    .request         (core_request),
+    .acknowledge     (core_acknowledge),
+    .responding      (),
+    .flushing        (flushing),
+    .active_next     (active_next)
+  );
 
-    responding_next = responding;
-    core_acknowledge_next = core_acknowledge;
-    if (!fab_request_seen) begin
-      responding_next = 1'b0;
-      core_acknowledge_next = 1'b0;
-    end else if (!responding) begin
-      responding_next = 1'b1;
-    end else if (clean_timer == 4'(CLEAN_CYCLES - 1)) begin
-      core_acknowledge_next = 1'b1;
-    end
-  end
-
-  assign active_next = !core_request_next && !responding_next;
   assign active = !flushing;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      core_request <= 1'b1;
-      request_timer <= '0;
-      responding <= 1'b0;
-      core_acknowledge <= 1'b0;
-      clean_timer <= '0;
-      flushing <= 1'b1;
-    end else begin
-      core_request <= core_request_next;
-      if (core_request && request_timer != 5'(REQUEST_CYCLES - 1)) begin
-        request_timer <= request_timer + 5'd1;
-      end
-      responding <= responding_next;
-      core_acknowledge <= core_acknowledge_next;
-      if (responding && !core_acknowledge) begin
-        clean_timer <= clean_timer + 4'd1;
-      end else begin
-        clean_timer <= '0;
-      end
-      flushing <= !active_next;
-    end
-  end
 
   // fab pointers, held at zero while flushing
   logic [7:0] write_seen;
   logic [3:0] sideband_write_seen;
-  logic [3:0] gray;
 
-  assign gray = sideband_write_gray_seen;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset || !active_next) begin
-      write_seen <= '0;
-      sideband_write_seen <= '0;
-    end else begin
-      write_seen <= from_gray(write_gray_seen);
-      sideband_write_seen <= {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
-    end
-  end
+  gray_receive u_write_pointer (
+    .clk              (core_clk),
+    .clear            (core_reset || !active_next),
+    .gray             (write_gray_seen),
+    .sideband_gray    (sideband_write_gray_seen),
+    .pointer          (write_seen),
+    .sideband_pointer (sideband_write_seen)
+  );
 
   // store read
   // a read is issued while one of the macro output, skid and beat registers is
@@ -239,7 +182,7 @@ module lane_fifo_read (
   logic [3:0] sideband_read_gray_stage;
 
   always_ff @(posedge core_clk) begin
-    read_gray_stage <= to_gray(read_pointer);
+    read_gray_stage <= read_pointer ^ (read_pointer >> 1);
     read_gray <= read_gray_stage;
     sideband_read_gray_stage <= sideband_read_pointer ^ (sideband_read_pointer >> 1);
     sideband_read_gray <= sideband_read_gray_stage;

@@ -25,22 +25,6 @@ module lane_fifo_write (
   input  logic              core_acknowledge
 );
 
-  localparam int REQUEST_CYCLES = 16;
-  localparam int CLEAN_CYCLES = 8;
-
-  function automatic logic [7:0] to_gray(input logic [7:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [7:0] from_gray(input logic [7:0] value);
-    logic [7:0] result;
-    result[7] = value[7];
-    for (int i = 6; i >= 0; i--) begin
-      result[i] = result[i+1] ^ value[i];
-    end
-    return result;
-  endfunction
-
   // core side, synchronized
   logic [7:0] read_gray_seen;
   logic [3:0] sideband_read_gray_seen;
@@ -56,62 +40,25 @@ module lane_fifo_write (
   );
 
   // flush handshake
-  // fab_request is held for at least REQUEST_CYCLES after reset, so the core side
-  // has seen it and stopped reading before a stale acknowledge can end it.
-  logic       fab_request_next;
-  logic [4:0] request_timer;
-  logic       responding;
-  logic       responding_next;
-  logic       fab_acknowledge_next;
-  logic [3:0] clean_timer;
-  logic       fab_flushing;
-  logic       active;
-  logic       active_next;
+  logic fab_flushing;
+  logic responding;
+  logic active;
+  logic active_next;
 
-  always_comb begin
-    fab_request_next = fab_request;
-    if (fab_request && request_timer == 5'(REQUEST_CYCLES - 1) && core_acknowledge_seen) begin
-      fab_request_next = 1'b0;
-    end
+  flush_handshake u_flush (
+    .clk             (fab_clk),
+    .reset           (fab_reset),
+    .hold_request    (1'b0),
+    .far_request     (core_request_seen),
+    .far_acknowledge (core_acknowledge_seen),
+    .request         (fab_request),
+    .acknowledge     (fab_acknowledge),
+    .responding      (responding),
+    .flushing        (fab_flushing),
+    .active_next     (active_next)
+  );
 
-    responding_next = responding;
-    fab_acknowledge_next = fab_acknowledge;
-    if (!core_request_seen) begin
-      responding_next = 1'b0;
-      fab_acknowledge_next = 1'b0;
-    end else if (!responding) begin
-      responding_next = 1'b1;
-    end else if (clean_timer == 4'(CLEAN_CYCLES - 1)) begin
-      fab_acknowledge_next = 1'b1;
-    end
-  end
-
-  assign active_next = !fab_request_next && !responding_next;
   assign active = !fab_flushing;
-
-  always_ff @(posedge fab_clk) begin
-    if (fab_reset) begin
-      fab_request <= 1'b1;
-      request_timer <= '0;
-      responding <= 1'b0;
-      fab_acknowledge <= 1'b0;
-      clean_timer <= '0;
-      fab_flushing <= 1'b1;
-    end else begin
-      fab_request <= fab_request_next;
-      if (fab_request && request_timer != 5'(REQUEST_CYCLES - 1)) begin
-        request_timer <= request_timer + 5'd1;
-      end
-      responding <= responding_next;
-      fab_acknowledge <= fab_acknowledge_next;
-      if (responding && !fab_acknowledge) begin
-        clean_timer <= clean_timer + 4'd1;
-      end else begin
-        clean_timer <= '0;
-      end
-      fab_flushing <= !active_next;
-    end
-  end
 
   // input register
   logic         accept;
@@ -252,7 +199,7 @@ module lane_fifo_write (
   always_ff @(posedge fab_clk) begin
     sideband_gray_stage <= sideband_write_pointer ^ (sideband_write_pointer >> 1);
     sideband_write_gray <= sideband_gray_stage;
-    write_gray_stage[0] <= to_gray(write_pointer);
+    write_gray_stage[0] <= write_pointer ^ (write_pointer >> 1);
     write_gray_stage[1] <= write_gray_stage[0];
     write_gray_stage[2] <= write_gray_stage[1];
     write_gray <= write_gray_stage[2];
@@ -263,19 +210,15 @@ module lane_fifo_write (
   logic [3:0] sideband_read_seen;
   logic [7:0] occupancy;
   logic [3:0] sideband_occupancy;
-  logic [3:0] gray;
 
-  assign gray = sideband_read_gray_seen;
-
-  always_ff @(posedge fab_clk) begin
-    if (fab_reset || !active_next) begin
-      read_seen <= '0;
-      sideband_read_seen <= '0;
-    end else begin
-      read_seen <= from_gray(read_gray_seen);
-      sideband_read_seen <= {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
-    end
-  end
+  gray_receive u_read_pointer (
+    .clk              (fab_clk),
+    .clear            (fab_reset || !active_next),
+    .gray             (read_gray_seen),
+    .sideband_gray    (sideband_read_gray_seen),
+    .pointer          (read_seen),
+    .sideband_pointer (sideband_read_seen)
+  );
 
   assign occupancy = write_pointer + 8'(in_valid) + 8'(tready) - read_seen;
   assign sideband_occupancy = sideband_write_pointer + 4'(in_valid && in_last) + 4'(tready) - sideband_read_seen;
