@@ -319,9 +319,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $input disconnect
     $input connect $net
   } else {
+    # The last flop may drive a functional output port, and two ports on one
+    # net would tie them together, so the chain gets a buffer of its own.
+    # The tie net took the port's name when its buffer was removed. It is
+    # renamed before the port leaves it, or a written netlist would join the
+    # tie and the chain under one name.
     set tie_net $port_side
     $port disconnect
-    $port connect $net
+    if {[$tie_net getName] eq [$port getName]} {
+      $tie_net rename "scan_out_${chain}_tie"
+    }
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(BUFFER_CELL) 0]] "scan_out_${chain}_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$previous getLocation]
+    $buffer setPlacementStatus PLACED
   }
   set tie [expr {$tie_net eq "NULL" ? "" : [driver $tie_net]}]
   if {$tie ne "" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]
@@ -352,6 +366,24 @@ repair_design
 detailed_placement
 check_placement -verbose
 set area_after [cell_area]
+
+# port nets keep their ports' names
+# Port buffering leaves the port's name on the inner net, and a netlist
+# written from the database would then join that net and the port.
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getName] eq [$port getName]} {
+    continue
+  }
+  set inner [$block findNet [$port getName]]
+  if {$inner ne "NULL"} {
+    $inner rename "[$port getName]_inner"
+  }
+  $net rename [$port getName]
+  incr renamed
+}
+puts "port nets renamed: $renamed"
 
 puts [join $summary \n]
 puts [format "lockup latches: %d" $lockups]

@@ -1,9 +1,13 @@
 include = "signoff/docdec.limits.toml"
 design = "design.json"
 
+# the database stage that layout checks read; earlier stages serve while the flow is under way
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [platform]
@@ -46,3 +50,42 @@ output_ns = [0.0, 4.0]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and reaches only its own domain's two-flop reset synchronizer"
+
+# level signals and Gray-coded pointers through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_fifo.u_read.u_fab_sync.d[*]_reg", "u_lane*.u_fifo.read_gray[*]_reg",
+        "u_lane*.u_fifo.sideband_read_gray[*]_reg", "u_lane*.u_fifo.sideband_write_gray[*]_reg",
+        "u_lane*.u_fifo.fab_request_reg", "u_lane*.u_fifo.fab_acknowledge_reg",
+        "u_lane*.u_fifo.core_request_reg", "u_lane*.u_fifo.core_acknowledge_reg",
+        "u_lane*.access_request_reg", "u_lane*.access_acknowledge_reg", "u_lane*.clearing_reg"]
+reason = "FIFO write and read pointers and the document-end pointer are Gray-coded; flush request and acknowledge, ring access request and acknowledge and the table-clear flag are four-phase levels"
+
+# held data, read only once a synchronized pointer or handshake shows it stable
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_fifo.sideband_entries[*]_reg"]
+reason = "document-end entries are written two fab cycles before their Gray pointer moves, and read only below the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.access_write_reg", "u_lane*.access_address[*]_reg", "u_lane*.access_write_data[*]_reg"]
+reason = "the ring stop holds the access while its request is raised, and the core side takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.access_status[*]_reg", "u_lane*.access_read_data[*]_reg"]
+reason = "the core side holds status and read data while its acknowledge is raised, and the ring stop takes them only after the synchronized acknowledge"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins each scan chain where it passes from one clock domain to the next"
