@@ -53,3 +53,14 @@ figure that the stage does not give.
      - 0
      - \-
      - r03_first_placement.rst
+   * - 4
+     - c806b17
+     - scan
+     - 121,920
+     - 19,027
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r04_scan_structure.rst
