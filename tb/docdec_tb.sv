@@ -7,15 +7,19 @@ module docdec_tb;
   localparam int MAX_DOCS = 1024;
   localparam int MAX_UNITS = 32768;
   localparam int MAX_RING = 1024;
-  localparam int INFO_WORDS = 12;
+  localparam int INFO_WORDS = 14;
 
   // document flags and ring access timing, as tests/cases/generate.py writes them
   localparam int MEASURE = 1;
   localparam int SUSTAIN = 2;
   localparam int SLOW = 8;
+  localparam int ALTERNATIVE = 16;
+  localparam int LOOSE = 32;
+  localparam int CUT = 64;
   localparam int BEFORE = 0;
   localparam int AFTER = 1;
   localparam int DURING = 2;
+  localparam int RACE = 3;
 
   // ring registers
   localparam int BLOCK_STOP = 4;
@@ -132,6 +136,7 @@ module docdec_tb;
   // case files
   string test_name = "workload";
   string case_name;
+  string case_folder = "tests/cases";
   logic [147:0] beat_mem [MAX_BEATS];
   logic [159:0] doc_mem [MAX_DOCS];
   logic [63:0] unit_mem [MAX_UNITS];
@@ -151,6 +156,14 @@ module docdec_tb;
 
   function automatic int doc_flags(int doc);
     return int'(doc_mem[doc][143:128]);
+  endfunction
+
+  function automatic int doc_outcomes(int doc);
+    return int'(doc_mem[doc][139:136]);
+  endfunction
+
+  function automatic bit doc_sent(int doc);
+    return (doc_flags(doc) & ALTERNATIVE) == 0;
   endfunction
 
   function automatic int doc_first_beat(int doc);
@@ -316,6 +329,7 @@ module docdec_tb;
   int epoch [LANES] = '{default: 0};
   bit abandon [LANES] = '{default: 0};
   bit tready_seen_low [LANES] = '{default: 0};
+  longint ends_in [LANES] = '{default: 0};
 
   // rate on a long run of 17-byte items
   int measure_state [LANES] = '{default: 0};
@@ -327,7 +341,15 @@ module docdec_tb;
   // expected documents of each lane, oldest first
   int expected_doc [LANES][$];
   int expected_epoch [LANES][$];
+  int expected_choices [LANES][$];
   int cursor [LANES] = '{default: 0};
+
+  // a table row rewritten under traffic: the outcome that lookups see once the last
+  // write was answered, and whether a write is open
+  int race_outcome [LANES] = '{default: 0};
+  bit race_open [LANES] = '{default: 0};
+  int race_settled_docs = 0;
+  int race_open_docs = 0;
 
   function automatic logic [147:0] beat_of(int doc, int beat);
     return beat_mem[doc_first_beat(doc) + beat];
@@ -335,6 +357,8 @@ module docdec_tb;
 
   always @(posedge fab_clk) begin
     bit pending;
+    int outcomes;
+    int choices;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lane_tready[lane]) tready_seen_low[lane] = 1'b1;
 
@@ -356,8 +380,20 @@ module docdec_tb;
         beats_in[lane]++;
         last_accept[lane] = $realtime;
         if (current_beat[lane] == 0) begin
-          expected_doc[lane].push_back(current_doc[lane]);
+          outcomes = doc_outcomes(current_doc[lane]);
+          choices = 0;
+          if (outcomes > 0) begin
+            if (race_open[lane]) begin
+              choices = (1 << outcomes) - 1;
+              race_open_docs++;
+            end else begin
+              choices = 1 << race_outcome[lane];
+              race_settled_docs++;
+            end
+          end
+          expected_doc[lane].push_back(current_doc[lane] + $clog2(choices & -choices));
           expected_epoch[lane].push_back(epoch[lane]);
+          expected_choices[lane].push_back(choices);
           if (verbose) $display("%0.1f ns lane %0d takes document %0d after flush %0d", $realtime, lane,
                                 current_doc[lane], epoch[lane]);
         end
@@ -374,6 +410,7 @@ module docdec_tb;
           end
         end
         current_beat[lane]++;
+        if (lane_tlast[lane]) ends_in[lane]++;
         if (current_beat[lane] == doc_beats(current_doc[lane])) active[lane] = 1'b0;
       end else if (active[lane] && !lane_tready[lane] && current_beat[lane] > 0
                    && (doc_flags(current_doc[lane]) & MEASURE) != 0 && measure_state[lane] == 0) begin
@@ -450,6 +487,72 @@ module docdec_tb;
     return text;
   endfunction
 
+  // the column writer: value records wait with their document until its end record
+  int open_records [LANES] = '{default: 0};
+  longint committed_records = 0;
+  longint discarded_records = 0;
+  int cut_records [LANES] = '{default: 0};
+  bit cut_closed [LANES] = '{default: 0};
+  bit cut_ended [LANES] = '{default: 0};
+
+  function automatic void discard_open(int lane);
+    int doc = expected_doc[lane][0];
+    discarded_records += open_records[lane];
+    if ((doc_flags(doc) & CUT) != 0 && open_records[lane] > 0) cut_closed[lane] = 1'b1;
+    open_records[lane] = 0;
+  endfunction
+
+  function automatic bit record_matches(int lane, int doc, int offset, logic [63:0] units [3], int count);
+    logic [63:0] expected;
+    if (offset >= doc_units(doc)) return 1'b0;
+    expected = unit_mem[doc_first_unit(doc) + offset];
+    if (!strict_sequence) expected[63:32] = doc_sequence[lane];
+    if (units[0] != expected || count != 1 + (int'(expected[20:16]) + 7) / 8 || offset + count > doc_units(doc)) begin
+      return 1'b0;
+    end
+    for (int index = 1; index < count; index++) begin
+      if (units[index] != unit_mem[doc_first_unit(doc) + offset + index]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int first_listing(int doc);
+    while (!doc_sent(doc)) doc--;
+    return doc;
+  endfunction
+
+  // keeps the outcomes of the lane's next document that agree with this record as well
+  function automatic void narrow_outcomes(int lane, logic [63:0] units [3], int count);
+    int first = first_listing(expected_doc[lane][0]);
+    int kept = 0;
+    for (int outcome = 0; outcome < doc_outcomes(first); outcome++) begin
+      if ((expected_choices[lane][0] >> outcome & 1) == 0) continue;
+      if (record_matches(lane, first + outcome, cursor[lane], units, count)) kept |= 1 << outcome;
+    end
+    if (kept != 0) begin
+      expected_choices[lane][0] = kept;
+      expected_doc[lane][0] = first + $clog2(kept & -kept);
+    end
+  endfunction
+
+  // a table write opens on a lane: documents not yet ended there may see either entry
+  function automatic void open_race(int lane);
+    race_open[lane] = 1'b1;
+    for (int index = 0; index < expected_doc[lane].size(); index++) begin
+      int chosen = expected_doc[lane][index];
+      int first = first_listing(chosen);
+      int seen = index == 0 ? cursor[lane] : 0;
+      if (expected_choices[lane][index] == 0) continue;
+      for (int outcome = 0; outcome < doc_outcomes(first); outcome++) begin
+        bit same = doc_units(first + outcome) >= seen;
+        for (int unit = 0; unit < seen && same; unit++) begin
+          same = unit_mem[doc_first_unit(first + outcome) + unit] == unit_mem[doc_first_unit(chosen) + unit];
+        end
+        if (same) expected_choices[lane][index] |= 1 << outcome;
+      end
+    end
+  endfunction
+
   function automatic void check_record(logic [63:0] units [3], int count);
     int lane = int'(units[0][15:14]);
     int kind = int'(units[0][11:8]);
@@ -470,9 +573,11 @@ module docdec_tb;
       flush_count[lane]++;
       core_flush_wait[lane] = 1'b0;
       if (verbose) $display("%0.1f ns lane %0d flush record %0d", $realtime, lane, flush_records[lane]);
+      if (expected_doc[lane].size() > 0) discard_open(lane);
       while (expected_epoch[lane].size() > 0 && expected_epoch[lane][0] < flush_records[lane]) begin
         void'(expected_doc[lane].pop_front());
         void'(expected_epoch[lane].pop_front());
+        void'(expected_choices[lane].pop_front());
         cursor[lane] = 0;
       end
       doc_sequence[lane] = 0;
@@ -495,9 +600,32 @@ module docdec_tb;
     if (expected_epoch[lane][0] > flush_records[lane]) begin
       fail($sformatf("lane %0d record%s ahead of its lane-flushed record", lane, units_text(units, count)));
     end
+    if (expected_choices[lane][0] != 0) narrow_outcomes(lane, units, count);
     doc = expected_doc[lane][0];
     first = doc_first_unit(doc);
     offset = cursor[lane];
+
+    // A document taken before a flush was asked for may be closed by a dropped end record
+    // instead of the lane-flushed one. It was not malformed, so ERRORS does not count it.
+    if (kind == KIND_END && units[0][13] && expected_epoch[lane][0] < flush_expected[lane]
+        && !record_matches(lane, doc, offset, units, count)) begin
+      expected[0] = 64'(KIND_END) << 8 | 64'd3 << 12 | 64'(lane) << 14 | 64'(doc_sequence[lane]) << 32;
+      if (count != 1 || units[0] != expected[0]) begin
+        fail($sformatf("lane %0d document %0d closed by %016h, expected %016h", lane, doc, units[0], expected[0]));
+      end
+      discard_open(lane);
+      void'(expected_doc[lane].pop_front());
+      void'(expected_epoch[lane].pop_front());
+      void'(expected_choices[lane].pop_front());
+      cursor[lane] = 0;
+      doc_sequence[lane]++;
+      records_checked++;
+      return;
+    end
+
+    // a dropped document is judged by its end record, after any prefix of its value records
+    if ((doc_flags(doc) & LOOSE) != 0 && kind == KIND_END) offset = doc_units(doc) - 1;
+
     expected[0] = unit_mem[first + offset];
     if (!strict_sequence) expected[0][63:32] = doc_sequence[lane];
     expected_count = 1 + (int'(expected[0][20:16]) + 7) / 8;
@@ -516,10 +644,18 @@ module docdec_tb;
     if (doc == sustain_doc && kind != KIND_END) sustain_cycle.push_back(core_cycle);
     cursor[lane] = offset + count;
     records_checked++;
-    if (kind == KIND_END) begin
+    if (kind != KIND_END) begin
+      open_records[lane]++;
+      if ((doc_flags(doc) & CUT) != 0) cut_records[lane]++;
+    end else begin
       if (cursor[lane] != doc_units(doc)) fail($sformatf("lane %0d document %0d ended early", lane, doc));
+      if (units[0][13]) discard_open(lane);
+      else committed_records += open_records[lane];
+      open_records[lane] = 0;
+      if ((doc_flags(doc) & CUT) != 0) cut_ended[lane] = 1'b1;
       void'(expected_doc[lane].pop_front());
       void'(expected_epoch[lane].pop_front());
+      void'(expected_choices[lane].pop_front());
       cursor[lane] = 0;
       doc_sequence[lane]++;
       if (units[0][13]) dropped_docs[lane]++;
@@ -745,7 +881,7 @@ module docdec_tb;
   // traffic
   task automatic queue_phase(int phase);
     for (int doc = 0; doc < doc_count; doc++) begin
-      if (doc_phase(doc) == phase) send_queue[doc_lane(doc)].push_back(doc);
+      if (doc_phase(doc) == phase && doc_sent(doc)) send_queue[doc_lane(doc)].push_back(doc);
     end
   endtask
 
@@ -802,7 +938,7 @@ module docdec_tb;
         if (send_queue[lane].size() < 2) begin
           for (int step = 0; step < doc_count; step++) begin
             int doc = (next[lane] + step) % doc_count;
-            if (doc_lane(doc) == lane && doc_phase(doc) == phase) begin
+            if (doc_lane(doc) == lane && doc_phase(doc) == phase && doc_sent(doc)) begin
               send_queue[lane].push_back(doc);
               next[lane] = doc + 1;
               break;
@@ -902,6 +1038,7 @@ module docdec_tb;
     if (pass_checks < 100) fail("pass-through not checked");
     $display("%0d records and %0d units checked, %0d ring accesses, %0d pass-through cycles", records_checked,
              units_out, ring_accesses, pass_checks);
+    $display("column writer: %0d value records committed, %0d discarded", committed_records, discarded_records);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1060,6 +1197,75 @@ module docdec_tb;
     col_tready = 1'b1;
     drain(20000);
     check_counters();
+    held_input();
+  endtask
+
+  // Each lane is held by a blocker that fills its record queue, and documents of one size
+  // then arrive at full rate. Input stops on the FIFO's 8 document ends or 128 beats, and
+  // the lane itself holds a few beats past the blocker, a number that the ports cannot
+  // separate from the FIFO's. That number is taken as equal in every phase and found from
+  // the 20-beat documents, which only the beat limit stops. The 1-beat and 3-beat documents
+  // must then leave 8 document ends in the FIFO, or 7 where tready fell a beat early.
+  task automatic held_input();
+    longint held_beats [3][LANES];
+    longint held_ends [3][LANES];
+    int sizes [3];
+    for (int lane = 0; lane < LANES; lane++) gap_percent[lane] = 0;
+    for (int phase = 1; phase + 1 < phase_count; phase += 2) begin
+      longint first_beats [LANES];
+      longint first_ends [LANES];
+      int low [LANES];
+      int waited = 0;
+      @(negedge core_clk);
+      col_tready = 1'b0;
+      queue_phase(phase);
+      repeat (400) @(posedge core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (active[lane] || send_queue[lane].size() != 0) fail($sformatf("lane %0d blocker not taken", lane));
+        first_beats[lane] = beats_in[lane];
+        first_ends[lane] = ends_in[lane];
+        low[lane] = 0;
+      end
+      queue_phase(phase + 1);
+      while (low[0] < 200 || low[1] < 200 || low[2] < 200 || low[3] < 200) begin
+        @(posedge fab_clk);
+        for (int lane = 0; lane < LANES; lane++) low[lane] = lane_tready[lane] ? 0 : low[lane] + 1;
+        waited++;
+        if (waited > 4000) fail($sformatf("lane tready %b never fell with the lanes held", lane_tready));
+      end
+      sizes[phase / 2] = doc_beats(current_doc[0]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        held_beats[phase / 2][lane] = beats_in[lane] - first_beats[lane];
+        held_ends[phase / 2][lane] = ends_in[lane] - first_ends[lane];
+        $display("lane %0d held: %0d beats and %0d document ends taken, documents of %0d beats", lane,
+                 held_beats[phase / 2][lane], held_ends[phase / 2][lane], sizes[phase / 2]);
+      end
+
+      // nothing more is taken while the lanes stay held
+      repeat (2000) @(posedge fab_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (beats_in[lane] - first_beats[lane] != held_beats[phase / 2][lane]) begin
+          fail($sformatf("lane %0d took input again while held", lane));
+        end
+      end
+      @(negedge core_clk);
+      col_tready = 1'b1;
+      drain(50000);
+    end
+    if (sizes[0] != 1 || sizes[1] != 3 || sizes[2] != 20) fail("held-lane documents of the wrong sizes");
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint lane_beats = held_beats[2][lane] - 128;
+      longint ends_one = held_ends[0][lane] - lane_beats;
+      longint ends_three = held_ends[1][lane] - lane_beats / 3;
+      if (held_ends[2][lane] > 8 || lane_beats < 0) fail($sformatf("lane %0d took %0d beats of 20-beat documents", lane,
+                                                               held_beats[2][lane]));
+      if (ends_one < 7 || ends_one > 8 || ends_three < 7 || ends_three > 8
+          || held_beats[1][lane] - lane_beats > 128) begin
+        fail($sformatf("lane %0d FIFO held %0d and %0d document ends of 1 and 3 beats, with %0d beats in the lane",
+                       lane, ends_one, ends_three, lane_beats));
+      end
+    end
+    check_counters();
   endtask
 
   task automatic test_ring();
@@ -1134,6 +1340,92 @@ module docdec_tb;
     // a format change between documents
     run_phase(1);
     check_counters();
+
+    key_delay_clear();
+    table_race();
+  endtask
+
+  // KEY_DELAY is written while keys are decided. Before each write, wide maps leave a
+  // maximum that only they reach, and only one-beat documents run from then on. The value
+  // read after the write must then come from those documents alone. This shows that a key
+  // decided in the cycle of the write does not keep or raise the old maximum. It cannot show
+  // a write that meets a key with a larger delay than any later one, since the cycle in which
+  // the write lands is not seen at the ports.
+  task automatic key_delay_clear();
+    int small_wait = int'(info_mem[12]);
+    int large_wait = int'(info_mem[13]);
+    logic [63:0] data;
+    run_ring(2, BEFORE);
+    run_ring(3, BEFORE);
+    for (int round = 0; round < 3; round++) begin
+      queue_phase(3);
+      drain(20000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_read(lane, KEY_DELAY, data);
+        if (int'(data[15:8]) < large_wait || int'(data[15:8]) - int'(data[7:0]) <= small_wait) begin
+          fail($sformatf("lane %0d KEY_DELAY %h after wide maps whose keys wait %0d cycles", lane, data[15:0],
+                         large_wait));
+        end
+      end
+      refilling = 1'b1;
+      fork
+        refill(2);
+      join_none
+      repeat (100) @(posedge core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int head;
+        int first_byte;
+        ring_write(lane, KEY_DELAY, 64'(round));
+        repeat (60) @(posedge core_clk);
+        ring_read(lane, KEY_DELAY, data);
+        head = int'(data[7:0]);
+        first_byte = int'(data[15:8]);
+        if (head == 0 || head > 7 || first_byte < head || first_byte > head + small_wait) begin
+          fail($sformatf("lane %0d KEY_DELAY %h after a write under one-beat documents (keys wait at most %0d)",
+                         lane, data, small_wait));
+        end
+      end
+      stop_refill();
+      drain(20000);
+    end
+    $display("KEY_DELAY written under traffic 12 times");
+  endtask
+
+  // A path-table row is rewritten while documents that look it up run on every lane. A
+  // document taken after the write was answered must show the new entry, and one that was
+  // in flight must show, lookup by lookup, the old entry or the new one.
+  task automatic table_race();
+    int writes = 0;
+    run_ring(4, BEFORE);
+    for (int lane = 0; lane < LANES; lane++) race_outcome[lane] = 0;
+    race_settled_docs = 0;
+    race_open_docs = 0;
+    refilling = 1'b1;
+    fork
+      refill(4);
+    join_none
+    repeat (200) @(posedge core_clk);
+    for (int index = 0; index < ring_count; index++) begin
+      logic [127:0] entry = ring_mem[index];
+      if (int'(entry[127:120]) == 4 && int'(entry[119:112]) == RACE) begin
+        int lane = int'(entry[111:104]);
+        if (verbose) $display("%0.1f ns lane %0d table write %h opens", $realtime, lane, entry[63:0]);
+        open_race(lane);
+        ring_write(lane, int'(entry[95:80]), entry[63:0]);
+        race_open[lane] = 1'b0;
+        race_outcome[lane] = int'(entry[100]);
+        if (verbose) $display("%0.1f ns lane %0d table write answered", $realtime, lane);
+        writes++;
+        repeat ($urandom_range(40, 160)) @(posedge core_clk);
+      end
+    end
+    stop_refill();
+    drain(20000);
+    run_ring(4, AFTER);
+    check_counters();
+    $display("%0d table writes under lookups: %0d documents judged after an answer, %0d while a write was open",
+             writes, race_settled_docs, race_open_docs);
+    if (writes != 24 || race_open_docs == 0 || race_settled_docs == 0) fail("table writes did not meet the traffic");
   endtask
 
   // the fab, core or ring reset pin low for a while, starting at a random phase
@@ -1177,7 +1469,7 @@ module docdec_tb;
       int doc = next_doc[lane] % doc_count;
       next_doc[lane]++;
       guard++;
-      if (doc_lane(doc) == lane && (!slow || (doc_flags(doc) & SLOW) != 0)) begin
+      if (doc_lane(doc) == lane && doc_phase(doc) == 0 && (!slow || (doc_flags(doc) & SLOW) != 0)) begin
         send_queue[lane].push_back(doc);
         added++;
       end
@@ -1222,25 +1514,83 @@ module docdec_tb;
           for (int lane = 0; lane < LANES; lane++) queue_docs(lane, 2, 1'b0);
         end
       join
-      wait (!fab_in_reset);
-      // within 40 core_clk and 40 fab_clk cycles of the end of the reset
-      begin
-        realtime start = fab_reset_end_time;
-        logic [LANES-1:0] seen = '0;
-        while (seen != '1) begin
-          @(posedge fab_clk);
-          seen |= lane_tready;
-          if ($realtime - start > 40 * core_period + 40 * fab_period) begin
-            fail($sformatf("lane tready %b 40 core and 40 fab cycles after the fab reset", seen));
-          end
-        end
-      end
+      wait_ready_after_fab_reset();
       for (int lane = 0; lane < LANES; lane++) queue_docs(lane, 3, 1'b0);
       drain(100000);
       check_counters();
       $display("fab reset %0d (FIFOs %s, %0.1f ns) passed", scenario, state_name(state),
                widths[scenario]);
     end
+    cut_after_field(0);
+  endtask
+
+  // within 40 core_clk and 40 fab_clk cycles of the end of the reset
+  task automatic wait_ready_after_fab_reset();
+    realtime start;
+    logic [LANES-1:0] seen = '0;
+    wait (!fab_in_reset);
+    start = fab_reset_end_time;
+    while (seen != '1) begin
+      @(posedge fab_clk);
+      seen |= lane_tready;
+      if ($realtime - start > 40 * core_period + 40 * fab_period) begin
+        fail($sformatf("lane tready %b 40 core and 40 fab cycles after the fab reset", seen));
+      end
+    end
+  endtask
+
+  // A reset lands while every lane decodes a long document whose first field has already
+  // left as a record. The column writer must then see that record discarded, by the lane's
+  // dropped end record or its lane-flushed record, and never committed.
+  task automatic cut_after_field(int domain);
+    longint start;
+    int cut_docs = 0;
+    longint discarded_before = discarded_records;
+    drain(20000);
+    for (int doc = 0; doc < doc_count; doc++) begin
+      if ((doc_flags(doc) & CUT) != 0) begin
+        send_queue[doc_lane(doc)].push_back(doc);
+        cut_docs++;
+      end
+    end
+    if (cut_docs != LANES) fail($sformatf("case has %0d cut documents", cut_docs));
+    for (int lane = 0; lane < LANES; lane++) begin
+      cut_records[lane] = 0;
+      cut_closed[lane] = 1'b0;
+      cut_ended[lane] = 1'b0;
+    end
+    start = core_cycle;
+    while (cut_records[0] == 0 || cut_records[1] == 0 || cut_records[2] == 0 || cut_records[3] == 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 2000) fail("no record of a cut document left before the reset");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (cut_ended[lane]) fail($sformatf("lane %0d cut document ended before the reset", lane));
+      hold[lane] = 1'b1;
+    end
+    if (domain == 0) begin
+      pulse(0, 4.4);
+      wait_ready_after_fab_reset();
+    end else begin
+      fork
+        pulse(1, 5.1);
+        watch_clear();
+      join
+      wait_core_idle();
+      reload(0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold[lane] = 1'b0;
+      queue_docs(lane, 2, 1'b0);
+    end
+    drain(100000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (cut_ended[lane]) fail($sformatf("lane %0d committed the document that a reset cut", lane));
+      if (!cut_closed[lane]) fail($sformatf("lane %0d records of the cut document were never discarded", lane));
+    end
+    check_counters();
+    $display("%s reset after a selected field: %0d records discarded, %0d committed in all",
+             access_name(domain == 0, "fab", "core"), discarded_records - discarded_before, committed_records);
   endtask
 
   // tready stays low through the table clear
@@ -1347,6 +1697,7 @@ module docdec_tb;
       check_counters();
       $display("core reset in a ring access %0d answered %0d", attempt, status);
     end
+    cut_after_field(1);
   endtask
 
   task automatic test_ring_reset();
@@ -1405,6 +1756,7 @@ module docdec_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
     strict_sequence = test_name inside {"mixes", "errors", "stalls", "review"};
@@ -1413,11 +1765,11 @@ module docdec_tb;
       "item17": case_name = "mixes";
       default: case_name = test_name;
     endcase
-    $readmemh({"tests/cases/", case_name, "/info.hex"}, info_mem);
-    $readmemh({"tests/cases/", case_name, "/beats.hex"}, beat_mem);
-    $readmemh({"tests/cases/", case_name, "/docs.hex"}, doc_mem);
-    $readmemh({"tests/cases/", case_name, "/units.hex"}, unit_mem);
-    $readmemh({"tests/cases/", case_name, "/ring.hex"}, ring_mem);
+    $readmemh({case_folder, "/", case_name, "/info.hex"}, info_mem);
+    $readmemh({case_folder, "/", case_name, "/beats.hex"}, beat_mem);
+    $readmemh({case_folder, "/", case_name, "/docs.hex"}, doc_mem);
+    $readmemh({case_folder, "/", case_name, "/units.hex"}, unit_mem);
+    $readmemh({case_folder, "/", case_name, "/ring.hex"}, ring_mem);
     phase_count = int'(info_mem[1]);
     doc_count = int'(info_mem[2]);
     ring_count = int'(info_mem[5]);

@@ -19,9 +19,12 @@ another selection), and its beats are then stored once. Sequence numbers in the
 units are the model's. The testbench uses its own count wherever documents are
 repeated or cut by a reset.
 
-Run from anywhere: python3 tests/cases/generate.py
+Run from anywhere: python3 tests/cases/generate.py [folder], the folder being
+tests/cases unless given.
 """
 
+import copy
+import dataclasses
 import random
 import sys
 from pathlib import Path
@@ -44,13 +47,19 @@ MEASURE = 1 << 0      # input rate over a long run of 17-byte items
 SUSTAIN = 1 << 1      # output record rate of a long array of integers
 NO_RECORDS = 1 << 2   # no value record may appear
 SLOW = 1 << 3         # one item a cycle over many beats, to fill the FIFO
+ALTERNATIVE = 1 << 4  # another outcome of the document listed before it, never sent itself
+LOOSE = 1 << 5        # dropped, so only a prefix of its value records may be sent
+CUT = 1 << 6          # cut by a reset after its first selected field
+# bits 11:8 of the first listing of a document with alternatives hold their number
 
 # info.hex words, in this order
 INFO_FIELDS = ["stack_depth", "phases", "docs", "beats", "units", "ring", "window_cycles", "dense_window_cycles",
-               "key_wait_lane0", "key_wait_lane1", "key_wait_lane2", "key_wait_lane3"]
+               "key_wait_lane0", "key_wait_lane1", "key_wait_lane2", "key_wait_lane3", "small_key_wait",
+               "large_key_wait"]
 
-# ring access timing
-BEFORE, AFTER, DURING = 0, 1, 2
+# ring access timing; a RACE write runs during the phase's traffic, and op bit 4 gives
+# the outcome that it makes current
+BEFORE, AFTER, DURING, RACE = 0, 1, 2, 3
 
 KEYS = ["id", "name", "price", "qty", "tags", "items", "note", "ts", "flags", "geo", "lat", "lon",
         "sku", "owner", "state", "score", "blob", "meta", "child", "value"]
@@ -77,8 +86,8 @@ class Case:
 
     # configuration
 
-    def ring_op(self, stop, address, data=0, write=True, check=False, when=BEFORE):
-        op = int(write) | int(check) << 1
+    def ring_op(self, stop, address, data=0, write=True, check=False, when=BEFORE, outcome=0):
+        op = int(write) | int(check) << 1 | outcome << 4
         self.ring.append((self.phase, when, stop, op, address, data & MASK64))
 
     def set_format(self, lane, msgpack, when=BEFORE):
@@ -177,11 +186,41 @@ class Case:
     def send_obj(self, lane, obj, flags=0):
         return self.send(lane, self.encode(lane, obj), flags=flags)
 
+    def send_bad_keep(self, lane, document, keeps):
+        """Queue a document whose data is whole but whose tkeep breaks the input rule. The
+        lane may send records of it before it sees the bad beat, so its listing holds the
+        records of a clean decode and a dropped end."""
+        first_beat, count = self.store_beats(bytes(document), keeps)
+        records = self.lanes[lane].decode(bytes(document))
+        assert not records[-1].dropped
+        records[-1] = dataclasses.replace(records[-1], dropped=True)
+        units = [unit for record in records for unit in record.units()]
+        self.docs.append((lane, self.phase, LOOSE, first_beat, count, len(self.units), len(units)))
+        self.units.extend(units)
+
+    def send_outcomes(self, lane, document, tables, flags=0):
+        """Queue one document once, listed with its records under each table state; a
+        state is a list of (bank, row, entry) writes over the lane's tables."""
+        model = self.lanes[lane]
+        first_beat, count = self.store_beats(bytes(document), {})
+        sequence = model.sequence
+        saved = copy.deepcopy(model.banks)
+        for index, writes in enumerate(tables):
+            model.sequence = sequence
+            for bank, row, entry in writes:
+                model.write_entry(bank, row, entry)
+            records = model.decode(bytes(document))
+            model.banks = copy.deepcopy(saved)
+            units = [unit for record in records for unit in record.units()]
+            listed = flags | len(tables) << 8 if index == 0 else ALTERNATIVE
+            self.docs.append((lane, self.phase, listed, first_beat, count, len(self.units), len(units)))
+            self.units.extend(units)
+
     # output
 
     def write(self):
-        folder = HERE / self.name
-        folder.mkdir(exist_ok=True)
+        folder = OUTPUT / self.name
+        folder.mkdir(parents=True, exist_ok=True)
         lines = [f"{last:01x}{keep:04x}{data:032x}" for data, keep, last in self.beats]
         self.write_file(folder / "beats.hex", lines)
         lines = [f"{lane:02x}{phase:02x}{flags:04x}{beat:08x}{count:08x}{unit:08x}{units:08x}"
@@ -491,6 +530,35 @@ def make_errors():
             case.send_obj(lane, good.pop(0) if good else {"ok": 1})
         while good:
             case.send_obj(lane, good.pop(0))
+
+    # Slow documents keep up to three beats waiting in the lane, so good and bad beats of
+    # neighbouring documents sit side by side there. Bad beats carry whole data, so a
+    # document whose bad beat is missed would decode and end complete.
+    case.phase = 1
+    for lane in range(4):
+        rng = case.random
+        name = case.key(lane, ROOT_ID, "name")
+        if case.lanes[lane].lookup(name) is None:
+            assert case.select(lane, name, 7)
+        serial = 0
+        for _ in range(48):
+            serial += 1
+            roll = rng.randrange(8)
+            if roll < 3:
+                case.send_obj(lane, {"id": serial, "zq": [rng.randrange(24) for _ in range(rng.choice((9, 20, 40)))]})
+            elif roll < 6:
+                values = [rng.randrange(24) for _ in range(rng.choice((20, 40)))]
+                document = case.encode(lane, {"id": serial, "zq": values})
+                bad_beat = rng.randrange(len(beats(document)) - 1)
+                case.send_bad_keep(lane, document, {bad_beat: rng.choice((0x7FFF, 0xFFFE, 0x0001, 0xFFF0, 0x0000))})
+            elif roll < 7:
+                case.send_obj(lane, {"id": serial})
+            else:
+                # a malformed item after selected fields
+                malformed = b"\xc1" if case.lanes[lane].msgpack else b"\x1c"
+                records = case.send(lane, case.encode(lane, {"id": serial, "name": text(rng, rng.randrange(3, 40)),
+                                                             "zq": [1, 2], "zz": Raw(malformed)}), flags=LOOSE)
+                assert records[-1].dropped and len(records) >= 3
     return case.write()
 
 
@@ -515,6 +583,12 @@ def make_resets():
         assert not case.lanes[lane].banks[0][0x11] >> 63 and not case.lanes[lane].banks[1][0x3C] >> 63
         for document in documents:
             case.send_obj(lane, document, flags=SLOW if "samples" in document else 0)
+
+    # cut by a reset once the record of its first field has left
+    case.phase = 1
+    for lane in range(4):
+        rng = case.random
+        case.send_obj(lane, {"id": 900 + lane, "samples": [rng.randrange(24) for _ in range(600)]}, flags=CUT)
     return case.write()
 
 
@@ -527,6 +601,22 @@ def make_stalls():
         rng = case.random
         for _ in range(4):
             case.send_obj(lane, {"blob": text(rng, 300), "items": [{"qty": n, "sku": text(rng, 12)} for n in range(20)]})
+
+    # The lane input with the lane held by its full record queue: each odd phase holds the
+    # lane with a blocker, the next one sends documents of 1, 3 and 20 beats at full rate.
+    for lane in range(4):
+        assert case.select(lane, case.key(lane, ROOT_ID, "v"), 90 + lane)
+        assert case.select(lane, case.key(lane, ROOT_ID, "n"), 95)
+    for size, count in ((1, 40), (3, 20), (20, 10)):
+        case.phase += 1
+        for lane in range(4):
+            case.send_obj(lane, {"v": list(range(24)) + list(range(6))})
+        case.phase += 1
+        for lane in range(4):
+            for index in range(count):
+                document = case.encode(lane, {"n": 1000 * size + index, "pad": text(case.random, 16 * size - 14)})
+                assert len(beats(document)) == size
+                case.send(lane, document)
     return case.write()
 
 
@@ -557,6 +647,69 @@ def make_ring():
     for lane in range(4):
         send_random(case, lane, 12, depth=3, selected=6)
         case.ring_op(lane, FORMAT, int(case.lanes[lane].msgpack), write=False, check=True, when=AFTER)
+
+    # KEY_DELAY cleared under traffic: one-beat documents whose keys wait at most
+    # small_key_wait cycles, and one-word maps whose last key waits large_key_wait
+    case.phase = 2
+    small_wait = 0
+    for lane in range(4):
+        assert case.select(lane, case.key(lane, ROOT_ID, "k"), 30 + lane)
+        for index in range(16):
+            case.lanes[lane].max_key_wait = 0
+            case.send_obj(lane, {"k": index, "j": index} if index % 2 else {"k": index})
+            small_wait = max(small_wait, case.lanes[lane].max_key_wait)
+    case.phase = 3
+    large_wait = 1 << 31
+    for lane in range(4):
+        for start in range(4):
+            case.lanes[lane].max_key_wait = 0
+            document = case.encode(lane, {letter: start + index for index, letter in enumerate("abcde")})
+            assert len(document) == 16
+            case.send(lane, document)
+            large_wait = min(large_wait, case.lanes[lane].max_key_wait)
+    assert large_wait > small_wait + 1
+    case.info.update(small_key_wait=small_wait, large_key_wait=large_wait)
+
+    # A path-table row rewritten while lookups of it run: the old entry selects key q into
+    # column 40, the new one key p into column 41, and both keys index the same bank 0 row.
+    # Each document is listed with its records under the old entry, the new one, and the
+    # two orders in which its lookups can straddle the write.
+    case.phase = 4
+    for lane in range(4):
+        model = case.lanes[lane]
+        used = {(bank, row) for bank in (0, 1) for row in range(256) if model.banks[bank][row] >> 63}
+        first = 0
+        while True:
+            first += 1
+            p_key = f"p{first}"
+            p_path = case.key(lane, ROOT_ID, p_key)
+            if (0, bank_row(p_path, 0)) in used or (1, bank_row(p_path, 1)) in used:
+                continue
+            q_key = next((f"q{index}" for index in range(20000)
+                          if bank_row(case.key(lane, ROOT_ID, f"q{index}"), 0) == bank_row(p_path, 0)), None)
+            if q_key is None:
+                continue
+            q_path = case.key(lane, ROOT_ID, q_key)
+            if (1, bank_row(q_path, 1)) not in used and bank_row(q_path, 1) != bank_row(p_path, 1):
+                break
+        row, old_entry = table_entry(q_path, 40, 0)
+        _, new_entry = table_entry(p_path, 41, 0)
+        q_row, q_entry = table_entry(q_path, 40, 1)
+        tables = [[(0, row, old_entry)], [(0, row, new_entry)], [(0, row, new_entry), (1, q_row, q_entry)],
+                  [(0, row, 0)]]
+        case.raw_entry(lane, 0, row, old_entry)
+        for index in range(24):
+            if index % 3 == 0:
+                pairs = {q_key: index, p_key: index + 100}
+            else:
+                pairs = {(p_key, q_key)[index % 3 - 1]: index}
+            document = case.encode(lane, pairs)
+            assert len(document) <= 16
+            case.send_outcomes(lane, document, tables)
+        for _ in range(3):
+            case.ring_op(lane, BANK0 + row, new_entry, when=RACE, outcome=1)
+            case.ring_op(lane, BANK0 + row, old_entry, when=RACE, outcome=0)
+        case.read_back(lane, 0, row)
     return case.write()
 
 
@@ -692,6 +845,7 @@ def make_review():
 
 
 CASES = [make_workload, make_mixes, make_errors, make_resets, make_stalls, make_ring, make_review]
+OUTPUT = Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else HERE
 
 if __name__ == "__main__":
     for make in CASES:
