@@ -5,8 +5,10 @@ Usage: python3 tests/checks/break_gds_layers.py
 """
 
 import os
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import negative  # noqa: E402
 
 try:
     import klayout.db as kdb
@@ -17,12 +19,11 @@ except ImportError:
     os.environ["BREAK_GDS_REEXEC"] = "1"
     os.execv(python, [python, os.path.abspath(__file__)] + sys.argv[1:])
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-sys.path.insert(0, os.path.join(ROOT, "scripts"))
+sys.path.insert(0, os.path.join(negative.ROOT, "scripts"))
 import check_gds_layers  # noqa: E402
 
-CHECK = os.path.join(ROOT, "scripts", "check_gds_layers.py")
-BUILD = os.path.join(ROOT, "build", "checks", "gds")
+CHECK = os.path.join(negative.ROOT, "scripts", "check_gds_layers.py")
+BUILD = os.path.join(negative.ROOT, "build", "checks", "gds")
 LYT = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "KLayout", "asap7.lyt")
 
 
@@ -47,17 +48,10 @@ def write_gds(path, extra_top=(), extra_sub=()):
     return path
 
 
-def run(arguments):
-    result = subprocess.run([sys.executable, CHECK] + arguments, capture_output=True, text=True, cwd=ROOT)
-    return result.returncode, result.stdout + result.stderr
-
-
 def main():
     os.makedirs(BUILD, exist_ok=True)
     if not os.path.isfile(LYT):
-        print(f"FAIL: the kit's layer map {LYT} is missing, so no case can be built")
-        print("0 passed, 1 failed")
-        return 1
+        return negative.give_up(f"FAIL: the kit's layer map {LYT} is missing, so no case can be built")
     empty_map = os.path.join(BUILD, "empty.lyt")
     with open(empty_map, "w") as handle:
         handle.write("<technology><layer-map>layer_map()</layer-map></technology>\n")
@@ -73,20 +67,17 @@ def main():
         ("missing GDS", "does not exist", [os.path.join(BUILD, "missing.gds")]),
     ]
 
-    passed = failed = 0
+    tally = negative.Tally()
     for label, expected, arguments in cases:
-        code, output = run(arguments)
+        code, output = negative.run([sys.executable, CHECK] + arguments)
         verdict = "fails" if code else "passes"
         # a failing case counts only when the check names the planted fault
         if (code == 0 and expected is None) or (code != 0 and expected and expected in output):
-            passed += 1
-            print(f"PASS  {label}: check {verdict} as it should")
+            tally.good(f"{label}: check {verdict} as it should")
         else:
-            failed += 1
-            print(f"FAIL  {label}: check {verdict}, expected {'a pass' if expected is None else repr(expected)}")
-            print("      " + "\n      ".join(output.strip().splitlines()[-6:]))
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+            tally.bad(f"{label}: check {verdict}, expected {'a pass' if expected is None else repr(expected)}",
+                      output.strip().splitlines()[-6:])
+    return tally.close()
 
 
 if __name__ == "__main__":

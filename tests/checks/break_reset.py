@@ -7,12 +7,13 @@ Usage: python3 tests/checks/break_reset.py [--source DIR]   (default: this check
 import argparse
 import os
 import shutil
-import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-RUNNER = os.path.join(ROOT, "scripts", "reset_xcheck", "run.py")
-BUILD = os.path.join(ROOT, "build", "checks", "reset")
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import negative  # noqa: E402
+
+RUNNER = os.path.join(negative.ROOT, "scripts", "reset_xcheck", "run.py")
+BUILD = os.path.join(negative.ROOT, "build", "checks", "reset")
 
 # file, reset line taken out, output expected to fail
 CASES = [
@@ -28,29 +29,25 @@ def copy_checkout(source, target):
     shutil.copytree(os.path.join(source, "rtl"), os.path.join(target, "rtl"))
 
 
-def run(root, build):
-    result = subprocess.run([sys.executable, RUNNER, "--root", root, "--build", build],
-                            capture_output=True, text=True)
-    return result.returncode, result.stdout + result.stderr
+def run(root):
+    return negative.run([sys.executable, RUNNER, "--root", root, "--build", os.path.join(root, "sim")])
 
 
 def main():
     parser = argparse.ArgumentParser(description="negative tests of reset_xcheck")
-    parser.add_argument("--source", default=ROOT, help="checkout whose design.json and rtl/ are copied")
+    parser.add_argument("--source", default=negative.ROOT, help="checkout whose design.json and rtl/ are copied")
     arguments = parser.parse_args()
     source = os.path.abspath(arguments.source)
 
     clean = os.path.join(BUILD, "clean")
     copy_checkout(source, clean)
-    code, output = run(clean, os.path.join(clean, "sim"))
+    code, output = run(clean)
     if code != 0:
-        print("FAIL  the unchanged RTL does not pass, so no case below can show anything")
-        print("      " + "\n      ".join(output.strip().splitlines()[-6:]))
-        print("0 passed, 1 failed")
-        return 1
+        return negative.give_up("FAIL  the unchanged RTL does not pass, so no case below can show anything",
+                                output.strip().splitlines()[-6:])
     print("unchanged RTL passes")
 
-    passed = failed = 0
+    tally = negative.Tally()
     for number, (label, name, line, signal) in enumerate(CASES):
         root = os.path.join(BUILD, f"case_{number}")
         copy_checkout(source, root)
@@ -58,23 +55,18 @@ def main():
         with open(path) as handle:
             text = handle.read()
         if text.count(line) != 1:
-            print(f"FAIL  {label}: '{line.strip()}' is not found exactly once in {name}")
-            failed += 1
+            tally.bad(f"{label}: '{line.strip()}' is not found exactly once in {name}")
             continue
         with open(path, "w") as handle:
             handle.write(text.replace(line, ""))
-        code, output = run(root, os.path.join(root, "sim"))
+        code, output = run(root)
         hits = [text for text in output.splitlines() if text.startswith("FAIL") and signal in text]
         if code != 0 and hits:
-            passed += 1
-            print(f"PASS  {label}: exit {code}, {hits[0]}")
+            tally.good(f"{label}: exit {code}, {hits[0]}")
         else:
-            failed += 1
-            print(f"FAIL  {label}: exit {code}, no FAIL line for {signal}")
-            print("      " + "\n      ".join(output.strip().splitlines()[-8:]))
+            tally.bad(f"{label}: exit {code}, no FAIL line for {signal}", output.strip().splitlines()[-8:])
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.close()
 
 
 if __name__ == "__main__":

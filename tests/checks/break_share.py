@@ -4,27 +4,16 @@
 Usage: python3 tests/checks/break_share.py [DATABASE]   (default build/flow/4_place.odb)
 """
 
-import argparse
 import os
-import re
-import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-CHECK = os.path.join(ROOT, "scripts", "check_share.py")
-BUILD = os.path.join(ROOT, "build", "checks", "share")
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import negative  # noqa: E402
 
-EDIT_PROLOGUE = """
-import sys
-import odb
-db = odb.dbDatabase.create()
-odb.read_db(db, sys.argv[1])
-block = db.getChip().getBlock()
-core = block.getCoreArea()
-"""
+CHECK = os.path.join(negative.ROOT, "scripts", "check_share.py")
+BUILD = os.path.join(negative.ROOT, "build", "checks", "share")
 
-EDIT_EPILOGUE = """
-odb.write_db(db, sys.argv[2])
+SETUP = """core = block.getCoreArea()
 """
 
 CASES = [
@@ -62,58 +51,31 @@ odb.dbTrackGrid.destroy(grid)
 ]
 
 
-def run_check(database):
-    result = subprocess.run([sys.executable, CHECK, database], capture_output=True, text=True, cwd=ROOT)
-    items = {}
-    for line in result.stdout.splitlines():
-        match = re.match(r"^(PASS|FAIL|INFO)\s+(\S.*?)\s{2,}", line)
-        if match:
-            items[match.group(2)] = match.group(1)
-    return result.returncode, items, result.stdout + result.stderr
-
-
 def main():
-    parser = argparse.ArgumentParser(description="negative tests of check_share")
-    parser.add_argument("database", nargs="?", default="build/flow/4_place.odb")
-    arguments = parser.parse_args()
-    database = os.path.abspath(os.path.join(ROOT, arguments.database))
-    if not os.path.isfile(database):
-        print(f"FAIL: {arguments.database} does not exist")
-        print("0 passed, 1 failed")
-        return 1
+    database = negative.database_argument("negative tests of check_share", "build/flow/4_place.odb", negative.ROOT)
     os.makedirs(BUILD, exist_ok=True)
 
-    code, original, output = run_check(database)
+    code, original, _ = negative.run_check(CHECK, database)
     print(f"unbroken database: exit {code}, " + ", ".join(f"{name} {status}" for name, status in original.items()))
 
-    passed = failed = 0
+    tally = negative.Tally()
     for number, (label, item, edit) in enumerate(CASES):
         if original.get(item) != "PASS":
-            print(f"FAIL  {label}: '{item}' is {original.get(item, 'missing')} on the unbroken database")
-            failed += 1
+            tally.bad(f"{label}: '{item}' is {original.get(item, 'missing')} on the unbroken database")
             continue
         script = os.path.join(BUILD, f"edit_{number}.py")
         broken = os.path.join(BUILD, f"broken_{number}.odb")
-        with open(script, "w") as handle:
-            handle.write(EDIT_PROLOGUE + edit + EDIT_EPILOGUE)
-        edit_run = subprocess.run(["openroad", "-python", "-exit", "-no_splash", script, database, broken],
-                                  capture_output=True, text=True)
-        if edit_run.returncode != 0 or not os.path.isfile(broken):
-            print(f"FAIL  {label}: the edit did not run\n{edit_run.stdout}{edit_run.stderr}")
-            failed += 1
+        if not negative.edit_database(tally, label, database, SETUP + edit, script, broken):
             continue
-        code, items, output = run_check(broken)
+        code, items, output = negative.run_check(CHECK, broken)
         line = next((text for text in output.splitlines() if f" {item} " in text), "")
         if code != 0 and items.get(item) == "FAIL":
-            print(f"PASS  {label}: exit {code}, {line.strip()}")
-            passed += 1
+            tally.good(f"{label}: exit {code}, {line.strip()}")
         else:
-            print(f"FAIL  {label}: exit {code}, '{item}' is {items.get(item, 'missing')}")
-            failed += 1
+            tally.bad(f"{label}: exit {code}, '{item}' is {items.get(item, 'missing')}")
         os.remove(broken)
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.close()
 
 
 if __name__ == "__main__":

@@ -11,8 +11,10 @@ import re
 import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-RUNNER = os.path.join(ROOT, "scripts", "scan_shift", "run_scan_shift.py")
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import negative  # noqa: E402
+
+RUNNER = os.path.join(negative.ROOT, "scripts", "scan_shift", "run_scan_shift.py")
 
 
 def plain(name):
