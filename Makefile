@@ -12,10 +12,12 @@ include flow/settings.mk
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
 export TMPDIR := /tmp
 
 .PHONY: all
-all: place layer-use
+all: gds views layer-use layer-use-final
 
 # design sources
 design_key = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open("design.json")).get("$(1)") or []; \
@@ -122,10 +124,96 @@ $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
 $(FLOW_BUILD)/4_place.odb: $(STAMPS)/place.sum
 	$(call run_openroad,place,4_place)
 
-.PHONY: floorplan pdn place
+SCAN_INPUTS := flow/scan.tcl flow/lib/corners.tcl $(FLOW_BUILD)/4_place.odb $(SDC_FILE) $(RC_TCL) \
+  $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+SCAN_SETTINGS := SDC_FILE DONT_USE VT_REPAIR
+
+$(STAMPS)/scan.sum: $(SCAN_INPUTS) FORCE
+	$(call stamp,$(SCAN_INPUTS),$(SCAN_SETTINGS))
+
+$(FLOW_BUILD)/4_scan.odb: $(STAMPS)/scan.sum
+	$(call run_openroad,scan,4_scan)
+
+CTS_INPUTS := flow/cts.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/4_scan.odb $(SDC_FILE) $(RC_TCL) \
+  $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+CTS_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_CLOCK_PINS \
+  CLOCK_WIRE_LAYER CTS_BUFFER CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS
+
+$(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts.sum
+	$(call run_openroad,cts,5_cts)
+
+GRT_INPUTS := flow/grt.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILE) $(RC_TCL) \
+  $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+GRT_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
+  CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS
+
+$(STAMPS)/grt.sum: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS),$(GRT_SETTINGS))
+
+$(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt.sum
+	$(call run_openroad,grt,5_grt)
+
+ROUTE_INPUTS := flow/route.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_grt.odb $(SDC_FILE) $(RC_TCL) \
+  $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+ROUTE_SETTINGS := SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES
+
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(FLOW_BUILD)/6_route.odb: $(STAMPS)/route.sum
+	$(call run_openroad,route,6_route)
+
+FINISH_INPUTS := flow/finish.tcl flow/lib/corners.tcl $(FLOW_BUILD)/6_route.odb $(SDC_FILE) $(RC_TCL) $(RCX_RULES) \
+  $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+FINISH_SETTINGS := SDC_FILE PHYSICAL_CELLS RCX_RULES VIEW_CORNERS
+FINISH_OUTPUTS := $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.sdc $(VIEWS)/$(DESIGN_TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
+
+$(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
+
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/finish.sum
+	$(call run_openroad,finish,6_final)
+
+$(FINISH_OUTPUTS): $(FLOW_BUILD)/6_final.odb
+	@test -f $@ || { echo "$@ is missing after the finish stage"; exit 1; }
+
+# timing models, one corner a session, from the constraints without their driving cell
+$(VIEWS)/model.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: flow/model.tcl $(FLOW_BUILD)/6_final.odb $(VIEWS)/$(DESIGN_TOP)_%.spef $(VIEWS)/model.sdc
+	@mkdir -p $(LOGS); echo "timing model $*: log in $(LOGS)/6_model_$*.log"
+	MODEL_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/model.tcl \
+	  > $(LOGS)/6_model_$*.log 2>&1 || { tail -30 $(LOGS)/6_model_$*.log; exit 1; }
+
+# layout
+$(FLOW_BUILD)/6_final.gds: flow/gds.py $(FLOW_BUILD)/6_final.def $(TECH_LEF)
+	@mkdir -p $(LOGS); echo "gds: log in $(LOGS)/6_gds.log"
+	$(KLAYOUT) -zz -r flow/gds.py -rd technology=$(TECH_DIR)/asap7_m7.lyt -rd def_file=$(FLOW_BUILD)/6_final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd top=$(DESIGN_TOP) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+
+$(FLOW_BUILD)/reports/layout.png: flow/picture.py $(FLOW_BUILD)/6_final.gds
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds=$(FLOW_BUILD)/6_final.gds -rd layers=$(TECH_DIR)/asap7_m7.lyp \
+	  -rd width=900 -rd output=$@
+
+.PHONY: floorplan pdn place scan cts grt route finish views gds
+grt: $(FLOW_BUILD)/5_grt.odb
+route: $(FLOW_BUILD)/6_route.odb
+finish: $(FLOW_BUILD)/6_final.odb $(FINISH_OUTPUTS)
+views: finish $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/layout.png
+cts: $(FLOW_BUILD)/5_cts.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
+scan: $(FLOW_BUILD)/4_scan.odb
 
 # continuous integration: through global placement, with the stage checks
 .PHONY: ci-place
@@ -138,7 +226,36 @@ ci-place: $(FLOW_BUILD)/3_pdn.odb
 layer-use: $(FLOW_BUILD)/4_place.odb
 	$(OPENROAD) -python -exit flow/tech/layer_use.py $< | tee $(FLOW_BUILD)/reports/layer_use.txt
 
+.PHONY: layer-use-final
+layer-use-final: $(FLOW_BUILD)/6_final.odb
+	$(OPENROAD) -python -exit flow/tech/layer_use.py $< | tee $(FLOW_BUILD)/reports/layer_use_final.txt
+
+# sign-off and the project's own checks
+# Every check runs, whatever an earlier one gave, and the target fails at the
+# end if any of them failed.
+SIGNOFF_CHECKS := \
+  "$(SIGNOFF) run signoff/docdec.toml" \
+  "$(PYTHON) scripts/scan_shift/run_scan_shift.py --work $(FLOW_BUILD)/scan_shift" \
+  "$(PYTHON) scripts/reset_xcheck/run.py" \
+  "$(PYTHON) scripts/check_share.py $(FLOW_BUILD)/6_final.odb" \
+  "$(PYTHON) scripts/check_gds_layers.py $(FLOW_BUILD)/6_final.gds" \
+  "$(PYTHON) scripts/ir_end_fed.py $(FLOW_BUILD)/6_final.odb" \
+  "$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/4_scan.odb" \
+  "$(OPENROAD) -python -exit flow/tech/layer_use.py $(FLOW_BUILD)/6_final.odb"
+
+.PHONY: signoff
+signoff: all
+	@mkdir -p $(LOGS); failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if eval "$$check"; then echo "passed: $$check" >> $(LOGS)/signoff_checks.txt.new; \
+	  else echo "FAILED: $$check" | tee -a $(LOGS)/signoff_checks.txt.new; failed=$$((failed + 1)); fi; \
+	done; \
+	mv -f $(LOGS)/signoff_checks.txt.new $(LOGS)/signoff_checks.txt; \
+	echo; cat $(LOGS)/signoff_checks.txt; \
+	test $$failed -eq 0 || { echo "$$failed checks failed"; exit 1; }
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/synth $(FLOW_BUILD)/lib \
-	  $(FLOW_BUILD)/tech $(FLOW_BUILD)/[0-9]_*
+	  $(FLOW_BUILD)/tech $(FLOW_BUILD)/views $(FLOW_BUILD)/[0-9]_*

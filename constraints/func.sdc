@@ -125,3 +125,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # hold across the asynchronous core to ring crossing is left to the synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# the only path from fab_clk to ring_clk is the scan chain through its lockup latch, which exists once the chains
+# are stitched and shifts only in the shift mode. Its scan-in check is still timed here, so it is bounded like the
+# other crossings.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
+    # hold across the asynchronous fab to ring crossing is left to the shift mode, where the clocks are one
+    set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ring_clk]
+}

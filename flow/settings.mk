@@ -87,3 +87,27 @@ export PLACE_DENSITY := 0.62
 export SETUP_MARGIN_PS := 20
 export SLVT_SHARE := 0.35
 export GRT_ESTIMATE ?= 1
+
+# clock tree
+export MACRO_CLOCK_PINS := clk wclk rclk
+export CLOCK_WIRE_LAYER := M5
+export CTS_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+# the margin covers the step from placement estimates to extracted wires
+export HOLD_MARGIN_PS := 10
+
+# global and detailed route
+# the margin covers the step from global-route estimates to extracted wires
+export GRT_SETUP_MARGIN_PS := 10
+# detailed routing starts only within this much of meeting setup at global route
+export GRT_SETUP_LIMIT_PS := 30
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# final views
+VIEWS := $(FLOW_BUILD)/views
+export VIEW_CORNERS := ss ff
+export PHYSICAL_CELLS := FILLER* TAPCELL*
+export CELL_GDS := $(foreach vt,$(VT_PRIMARY) $(VT_REPAIR),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the memories ship without a layout and stay black boxes in the GDS
+export GDS_ALLOW_EMPTY := fake.*

@@ -1,0 +1,132 @@
+source flow/lib/corners.tcl
+source flow/lib/figures.tcl
+
+set build $::env(FLOW_BUILD)
+file mkdir $build/reports
+
+read_db $build/4_scan.odb
+read_corners
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# memory clock pins
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the flops. Their clock pins are taken off before the tree is built
+# and hung on the nearest leaf of the register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $::env(MACRO_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "memory clock pins off the tree: [llength $memory_pins]"
+
+# clock trees in the primary Vt
+# Dummy loads stop the tree builder with CTS-0118 on this kit, so none are used.
+set_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# leaves of the register tree
+proc leaf_drivers {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match $::env(CTS_BUFFER) $master] || [string match $::env(CTS_ROOT_BUFFER) $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_drivers [$output getNet]]
+        }
+      }
+    } elseif {[string match *DF* $master]} {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaves [dict create]
+foreach entry $memory_pins {
+  set root [lindex $entry 1]
+  if {![dict exists $leaves $root]} {
+    dict set leaves $root [leaf_drivers [$block findNet $root]]
+    if {![llength [dict get $leaves $root]]} {
+      error "clock $root has no buffered leaf to take the memory clock pins"
+    }
+  }
+}
+
+foreach entry $memory_pins {
+  lassign $entry iterm root
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+repair_clock_nets
+
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+detailed_placement
+
+# constraints with the tree
+# Port budgets count from the mean clock arrival once the tree is built, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+
+# timing repair
+# Setup is repaired in functional operation. scan_en is then left free to give
+# the shift paths their hold repair.
+unset_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+check_placement -verbose -report_file_name $build/reports/cts_check_placement.txt
+estimate_parasitics -placement
+
+# figures
+tee -file $build/reports/cts_clocks.txt {report_clock_skew -setup -scenes slow}
+tee -append -file $build/reports/cts_clocks.txt {report_clock_skew -hold -scenes fast}
+tee -append -file $build/reports/cts_clocks.txt {report_clock_latency -scenes slow}
+tee -append -file $build/reports/cts_clocks.txt {report_clock_latency -scenes fast}
+write_figures $build/reports/cts.txt [concat [cell_figures] [timing_figures]]
+
+write_db $build/5_cts.odb
