@@ -64,3 +64,14 @@ figure that the stage does not give.
      - \-
      - \-
      - r04_scan_structure.rst
+   * - 5
+     - 55c50c1
+     - global route
+     - 146,907
+     - \-
+     - 10.1 / 124.9
+     - 0.0
+     - -4.1 (FF)
+     - 0
+     - \-
+     - r05_clock_tree_global_route.rst

@@ -11,8 +11,9 @@ formats, path tables and counters. The block is built flat on the ASAP7 kit
 with the metal stack cut at M7, at 800 MHz (`core_clk`), 1.0 GHz (`fab_clk`)
 and 100 MHz (`ring_clk`), with 16 SRAM macros.
 
-The design is not signed off. It is placed at full size; clock trees,
-routing, GDS and the whole sign-off run are not done yet.
+The design is not signed off. It is placed at full size with its scan
+chains and clock trees and is globally routed; detailed routing, GDS and the
+whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -24,9 +25,11 @@ routing, GDS and the whole sign-off run are not done yet.
 | Key decision from the head's first byte in the window | reported | 14 | bench `review`, b99f80f |
 | Setup at SS, placed, `core_clk` | within 5% of 1.25 ns (-62 ps) | +19.7 ps | run 3, 4047237 |
 | Setup at SS, placed, `fab_clk` | within 5% of 1.0 ns (-50 ps) | +166.4 ps | run 3, 4047237 |
-| Hold at SS and FF | 0 ps after the clock tree | not run (-20.2 ps at FF with ideal clocks) | run 3 |
+| Setup at SS after clock trees and global route | 0 ps | +10.1 / +124.9 / +4.2 ps (core / fab / ring) | run 5, 55c50c1 |
+| Hold at SS and FF | 0 ps | +9.5 ps at SS, -4.1 ps at FF after global route | run 5 |
 | SLVT share | at most 35% | 0.0% | run 3 |
-| Starting utilization | 52% | 52.0% | run 3 |
+| Starting utilization | 52% | 52.0% (58.2% after the clock tree, 59.3% after hold repair) | runs 3 and 5 |
+| Scan | 16 balanced chains, every chain shifts | 16 chains of 1,402 to 1,403 flops, 2 lockup latches, all shift | run 5 (`scripts/scan_shift/run_scan_shift.py`) |
 | Outline | 1.6:1, long side east-west | die 286.8 x 179.3 um | run 3 |
 | Grid share of M6 / M7 tracks | at most 35% each | 20.0% / 30.4% | run 3 (`pdn` stage) |
 | Static IR drop, fed along the M7 pins | at most 3% | not run | |
@@ -66,8 +69,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform
 of OpenROAD-flow-scripts under `$FLOW_HOME`. Python tests use pytest.
 
     bash tests/run.sh      # the test command: what every landing must pass
-    make                   # the flow through placement and the layer-use report
+    make                   # the flow to GDS, the hand-off views and the layer-use report
     make place NUM_THREADS=8
+    make signoff           # the flow, signoff run signoff/docdec.toml and the project's own checks
 
 `tests/run.sh` runs the lock check, the model tests, `signoff run --only
 lock,design,bench,mutants`, the four-state reset check, the flow through global
