@@ -168,8 +168,9 @@ The window advance and the item step are single-cycle loops and are kept in
 one cycle each. The key decision path from the cycle in which a key's head is
 taken is: item step and hash of the window's key bytes, child path ID
 registered, table read (address into both macros), fingerprint compare and
-bank select registered, decision taken. The bound of 7 cycles leaves margin
-for keys whose bytes end in a later window step. An RTL assertion checks it.
+bank select registered, decision taken. It takes 5 cycles against the bound
+of 7. An RTL assertion checks the bound, and KEY_DELAY reports the largest
+delay seen.
 
 Port budgets
 ------------
