@@ -75,3 +75,14 @@ figure that the stage does not give.
      - 0
      - \-
      - r05_clock_tree_global_route.rst
+   * - 6
+     - b4c0e9a
+     - global route
+     - 146,175
+     - \-
+     - 10.7 / 96.1
+     - 0.0
+     - -6.1 (FF)
+     - 0
+     - \-
+     - r06_current_rtl_global_route.rst

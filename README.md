@@ -25,10 +25,10 @@ whole sign-off run are not done yet.
 | Key decision from the head's first byte in the window | reported | 14 | bench `review`, b99f80f |
 | Setup at SS, placed, `core_clk` | within 5% of 1.25 ns (-62 ps) | +19.7 ps | run 3, 4047237 |
 | Setup at SS, placed, `fab_clk` | within 5% of 1.0 ns (-50 ps) | +166.4 ps | run 3, 4047237 |
-| Setup at SS after clock trees and global route | 0 ps | +10.1 / +124.9 / +4.2 ps (core / fab / ring) | run 5, 55c50c1 |
-| Hold at SS and FF | 0 ps | +9.5 ps at SS, -4.1 ps at FF after global route | run 5 |
+| Setup at SS after clock trees and global route | 0 ps | +10.7 / +96.1 / +5,148 ps (core / fab / ring) | run 6, b4c0e9a |
+| Hold at SS and FF | 0 ps | +11.3 ps at SS, -6.1 ps at FF after global route | run 6 |
 | SLVT share | at most 35% | 0.0% | run 3 |
-| Starting utilization | 52% | 52.0% (58.2% after the clock tree, 59.3% after hold repair) | runs 3 and 5 |
+| Starting utilization | 52% | 52.0% (58.2% after the clock tree, 59.2% after hold repair) | runs 3 and 6 |
 | Scan | 16 balanced chains, every chain shifts | 16 chains of 1,402 to 1,403 flops, 2 lockup latches, all shift | run 5 (`scripts/scan_shift/run_scan_shift.py`) |
 | Outline | 1.6:1, long side east-west | die 286.8 x 179.3 um | run 3 |
 | Grid share of M6 / M7 tracks | at most 35% each | 20.0% / 30.4% | run 3 (`pdn` stage) |
