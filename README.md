@@ -44,7 +44,13 @@ the smallest allowed `STACK_DEPTH` of 12.
 
 ## Layout
 
-The layout picture comes with the first routed database.
+![docdec after global route](doc/layout.png)
+
+Run 6 after global route, drawn on M2 to M7 only: four lane columns with the
+FIFO macros in the north row and the path-table macros in the south row, the
+M5 to M7 power straps, and the pins on all four edges. The picture was made
+by `flow/gds.py` and `flow/picture.py` from a DEF of `5_grt.odb`; `make`
+draws the routed block the same way into `build/flow/reports/layout.png`.
 
 ## Layout of the repository
 
