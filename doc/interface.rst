@@ -529,9 +529,11 @@ lane sends one lane-flushed record.
        lane-flushed record. FORMAT returns to CBOR and the counters to 0. Lane
        stops answer busy while the core domain is in reset or clearing.
    * - ring
-     - A frame in the ring is lost and ``ring_out_valid`` is low. Both sides of
-       the core handshake return to idle, so a lane stop answers the next frame
-       normally. A write that was in flight may or may not have happened, and
+     - A frame in the ring is lost and ``ring_out_valid`` is low. Bytes that
+       are still arriving at ``ring_in_*`` when the domain leaves reset are the
+       rest of a lost frame: every stop drops them up to the next gap in valid,
+       and none reaches ``ring_out``. Both sides of the core handshake return
+       to idle, so a lane stop answers the next frame normally. A write that was in flight may or may not have happened, and
        the host repeats it. Core registers and tables keep their values.
 
 A lane stop sees the core reset and the table clear through synchronizers. An

@@ -501,8 +501,17 @@ module lane_decoder #(
   end
 
   // checks
+  // The checks below start at the domain's first reset: before it the
+  // registers hold their power-up values, which are random in simulation.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (!measured || delay <= 8'd7)
       else $error("key decision %0d cycles after its head", delay);
       assert (result_valid == flight_valid[1])

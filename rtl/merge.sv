@@ -280,8 +280,17 @@ module merge (
     end
   end
 
+  // The checks below start at the domain's first reset: before it the
+  // registers hold their power-up values, which are random in simulation.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset && (record_valid & record_ready) != 4'd0) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen && (record_valid & record_ready) != 4'd0) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (record_valid[lane] && record_ready[lane]) begin
           assert (record_units[lane] != 2'd0)

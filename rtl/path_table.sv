@@ -140,8 +140,17 @@ module path_table (
   end
 
   // the ring access never meets the clear or a second access
+  // The checks below start at the domain's first reset: before it the
+  // registers hold their power-up values, which are random in simulation.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset && table_request) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen && table_request) begin
       assert (!clearing && !access_cycle)
       else $error("path_table: table request during the clear or a ring access");
     end

@@ -318,8 +318,17 @@ module record_queue (
   assign record_units = output_count == 5'd0 ? 2'd1 : output_count <= 5'd8 ? 2'd2 : 2'd3;
 
   // occupancy checks
+  // The checks below start at the domain's first reset: before it the
+  // registers hold their power-up values, which are random in simulation.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (!(write_valid && entries == 3'(DEPTH)))
       else $error("record queue overflow");
       assert (!(decision_in && decisions == 3'(DEPTH)))

@@ -47,7 +47,9 @@ module ring_frame (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_run <= 1'b0;
+      // a run still under way when the domain leaves reset is the rest of a
+      // lost frame, and is dropped up to the next gap (specification, Resets)
+      in_run <= in_valid;
       taking <= 1'b0;
       forwarding <= 1'b0;
       received <= '0;
