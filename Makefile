@@ -29,6 +29,7 @@ RTL_DEFINES ?= $(call design_key,defines)
 endif
 export RTL_FILES RTL_INCLUDES RTL_DEFINES
 export SDC_FILE ?= constraints/func.sdc
+export SHIFT_SDC_FILE ?= constraints/shift.sdc
 
 # checksum stamps
 # A stage runs when the checksum of its inputs and settings changes, never on
@@ -145,16 +146,30 @@ $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	$(call run_openroad,cts,5_cts)
 
-GRT_INPUTS := flow/grt.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILE) $(RC_TCL) \
+GRT_INPUTS := flow/grt.tcl flow/clock_leaves.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILE) $(RC_TCL) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 GRT_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
-  CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS
+  CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS CTS_BUFFER CLOCK_SLEW_LIMIT_PS \
+  CLOCK_BUFFER_REACH_UM
 
 $(STAMPS)/grt.sum: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS),$(GRT_SETTINGS))
 
-$(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt.sum
+$(FLOW_BUILD)/5_grt_func.odb: $(STAMPS)/grt.sum
 	$(call run_openroad,grt,5_grt)
+
+GRT_SHIFT_INPUTS := flow/grt_shift.tcl flow/grt_check.tcl flow/lib/corners.tcl flow/lib/figures.tcl \
+  $(FLOW_BUILD)/5_grt_func.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(RC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+GRT_SHIFT_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
+  ROUTING_ADJUSTMENT CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS
+
+$(STAMPS)/grt_shift.sum: $(GRT_SHIFT_INPUTS) FORCE
+	$(call stamp,$(GRT_SHIFT_INPUTS),$(GRT_SHIFT_SETTINGS))
+
+# shift-mode hold repair, then the functional check and the gate
+$(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt_shift.sum
+	$(call run_openroad,grt_shift,5_grt_shift)
+	$(call run_openroad,grt_check,5_grt_check)
 
 ROUTE_INPUTS := flow/route.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_grt.odb $(SDC_FILE) $(RC_TCL) \
   $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
@@ -272,3 +287,10 @@ signoff: all
 clean-flow:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/synth $(FLOW_BUILD)/lib \
 	  $(FLOW_BUILD)/tech $(FLOW_BUILD)/views $(FLOW_BUILD)/[0-9]_*
+
+# an OpenROAD script of one's own in the flow's settings, for inspection:
+# make tcl SCRIPT=FILE
+.PHONY: tcl
+tcl:
+	@test -n "$(SCRIPT)" || { echo "give SCRIPT=FILE"; exit 1; }
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) $(SCRIPT)

@@ -52,42 +52,6 @@ if {$worst_setup < 0} {
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
-# one tie cell beside each load
-# A single tie cell held the three reset synchronizers' unused clears across
-# the die, with a 3.5 ns slew at sign-off.
-foreach tie [list $::env(TIE_HIGH) $::env(TIE_LOW)] {
-  lassign $tie cell pin
-  repair_tie_fanout -separation 1 $cell/$pin
-}
-
-# a buffer at every scan input
-# The RTL leaves scan_in unread, so the port buffering at placement passed
-# these ports by, and the chains were joined to them directly.
-set buffer_cell [lindex $::env(BUFFER_CELL) 0]
-set dbu [$block getDbUnitsPerMicron]
-foreach bterm [$block getBTerms] {
-  if {![string match {scan_in*} [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${name}_buffer]
-  set inner [odb::dbNet_create $block ${name}_buffered]
-  foreach load $loads {
-    $load disconnect
-    $load connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
-  $buffer setLocation [expr {[$box xMax] + $dbu}] [$box yMin]
-  $buffer setPlacementStatus PLACED
-}
-
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [[$inst getMaster] getName]} {
@@ -135,12 +99,60 @@ global_route -end_incremental
 # The router can stop at pin access (DRT-1231) on a pin of a net that kept its
 # wires, blocked by those wires next to a new cell. The message is read back
 # from the stage log, the net's wires go too, and the route is tried again.
+# A route that ends with markers is tried again in the same way: on run 7 the
+# new cells' nets ended with 251 markers, most of them shorts on M2 and M3
+# against nets that had kept their wires, so every net that a marker names
+# loses its wires and is routed again.
+proc marker_nets {file} {
+  set names {}
+  if {![file exists $file]} {
+    return $names
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach token $sources {
+      if {[regexp {^net:(.+)$} $token -> name]} {
+        lappend names $name
+      } elseif {![string match *:* $token]} {
+        lappend names $token
+      }
+    }
+  }
+  lsort -unique $names
+}
+
+proc reroute_nets {nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+}
+
 proc route_changed {build} {
   set log $build/logs/6_eco.log
+  set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     file delete -force $build/reports/eco_drc.rpt
     if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
-      return
+      set nets {}
+      foreach name [marker_nets $build/reports/eco_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      if {![llength $nets] || $attempt == 4} {
+        return
+      }
+      puts "route attempt $attempt left markers on [llength $nets] nets: their wires are routed again"
+      reroute_nets $nets
+      continue
     }
     set channel [open $log]
     set text [read $channel]
@@ -148,15 +160,9 @@ proc route_changed {build} {
     if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [lindex [regexp -all -inline {DRT-1231\][^\n]*} $text] end] -> inst_name pin]} {
       error "detailed route: $message"
     }
-    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
-    set net [$iterm getNet]
+    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
     puts "pin $inst_name/$pin has no access point: the wires of [$net getName] are routed again"
-    global_route -start_incremental
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    global_route -end_incremental
+    reroute_nets [list $net]
   }
   error "detailed route: pins without access after $attempt attempts"
 }

@@ -13,14 +13,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-proc overflow {log} {
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+%)\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> usage horizontal vertical total]} {
-    error "no congestion summary in the global route log"
+# clock nets with slow far pins, split before the route
+source flow/clock_leaves.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+set clock_lines {}
+for {set round 1} {$round <= 3} {incr round} {
+  set lines [split_slow_clock_nets $::env(CLOCK_SLEW_LIMIT_PS)]
+  if {![llength $lines]} {
+    break
   }
-  regexp {Total wirelength: (\d+)} $log -> wirelength
-  list $total [format "global route: usage %s, overflow %d horizontal, %d vertical, %d total, %d um of wire" \
-    $usage $horizontal $vertical $total $wirelength]
+  lappend clock_lines {*}[lmap line $lines {format "round %d: %s" $round $line}]
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 }
+puts "clock nets split or moved: [llength $clock_lines]"
+puts [join $clock_lines \n]
 
 # global route
 tee -file $build/reports/grt_route.txt -variable route_log \
@@ -33,7 +42,10 @@ puts [join $before \n]
 # repair on routed wires
 unset_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
 global_route -start_incremental
-repair_design
+# Slews read higher on extracted wires than on global-route estimates: on
+# run 6, 65 pins were over the 0.32 ns limit at sign-off, most at 0.33 to
+# 0.40 ns. Repair aims 15% inside the limit.
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
@@ -63,16 +75,11 @@ if {$antenna_nets} {
   set antenna_nets [check_antennas -report_file $build/reports/grt_antennas.txt]
 }
 
-set figures [concat $before [list "after repair:" $route_line "antenna nets: $antenna_nets"] \
+set figures [concat [list "clock nets split or moved: [llength $clock_lines]"] $before [list "after repair:" $route_line "antenna nets: $antenna_nets"] \
   [cell_figures] [timing_figures]]
 write_figures $build/reports/grt.txt $figures
 
-# gate to detailed routing
-set_case_analysis 0 [get_ports scan_en]
-set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-if {$total > 0 || $worst < -$::env(GRT_SETUP_LIMIT_PS)} {
-  write_db $build/5_grt_failed.odb
-  puts [format "global route failed: overflow %d, worst setup slack %.1f ps" $total $worst]
-  exit 1
-}
-write_db $build/5_grt.odb
+# The shift-mode hold repair and the gate to detailed routing follow in
+# sessions of their own (flow/grt_shift.tcl, flow/grt_check.tcl), since one
+# session holds one set of constraints.
+write_db $build/5_grt_func.odb

@@ -249,6 +249,13 @@ if {[llength $failures]} {
 # Synthesis buffers go first, so that the timing-driven placer repairs the
 # real loads.
 remove_buffers
+# Synthesis leaves one tie cell for each constant. A tie cell for each load
+# lets the placer put it beside its pin: one shared tie held the reset
+# synchronizers' unused clears across the die, with 3.5 ns of slew (run 6).
+foreach tie [list $::env(TIE_HIGH) $::env(TIE_LOW)] {
+  lassign $tie cell pin
+  repair_tie_fanout -separation 1 $cell/$pin
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

@@ -261,6 +261,36 @@ if {$lockup_master eq "NULL"} {
   error "$lockup_cell is not in the libraries"
 }
 set enable_net [port_net scan_en]
+
+# a buffer at every scan input
+# The RTL leaves scan_in unread, so port buffering at placement passed these
+# ports by: each chain's first flop gets its input through a buffer beside the
+# port, as every other input does.
+set buffer_master [$db findMaster [lindex $::env(BUFFER_CELL) 0]]
+set scan_in_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm scan_in\[$chain\]]
+  set net [$bterm getNet]
+  if {[port_net [$bterm getName]] ne $net} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_${chain}_buffer]
+  [$buffer findITerm A] connect $net
+  set inner [odb::dbNet_create $block scan_in_${chain}_buffered]
+  foreach load [$net getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load disconnect
+      $load connect $inner
+    }
+  }
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
+    [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  incr scan_in_buffers
+}
+puts "scan input buffers: $scan_in_buffers"
 set lockups 0
 set wire 0
 set lines [list "chain position domain kind instance"]

@@ -69,8 +69,13 @@ export PIN_LAYER_NORTH_SOUTH := M5
 export PIN_LAYER_EAST_WEST := M4
 
 # power grid: strap width, spacing and pitch in um
+# M5 runs beside M7 from the feeds at the M7 straps' ends, and M7 cannot widen
+# past the 35% track share (0.672 um took 35.9%). At 0.6 um the end-fed drop
+# was 3.11% on VDD, at 0.792 um 2.84%, both at 51.9 mW of cell power on the
+# same placement (runs/r09), with M5's share at 33.6% and no change in the
+# placement's global-route usage (20.44% and 20.72%).
 export RAIL_WIDTH := 0.018
-export M5_STRAP := 0.6 0.072 5.4
+export M5_STRAP := 0.792 0.072 5.4
 export M6_STRAP := 0.288 0.096 4.32
 export M7_STRAP := 0.64 0.144 4.608
 export GRID_TRACK_SHARE := 0.35
@@ -93,12 +98,22 @@ export MACRO_CLOCK_PINS := clk wclk rclk
 export CLOCK_WIRE_LAYER := M5
 export CTS_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
-# the margin covers the step from placement estimates to extracted wires
+# clock-pin slew at SS on placement estimates above which a clock net is split
+# (sign-off allows 60 ps at TT)
+export CLOCK_SLEW_LIMIT_PS := 55
+# a leaf buffer farther than this from the centre of its pins moves there
+export CLOCK_BUFFER_REACH_UM := 20
+# the margin covers the step from placement estimates to extracted wires. At
+# 20 ps, 19,635 endpoints missed hold after the tree, most of them scan links
+# between flops on neighbouring leaves, and repair stopped at its 20% buffer
+# limit (22,051 buffers, -53 ps left; pilot of run 8). The residue after
+# routing goes to the ECO stage, which reads the extracted wires.
 export HOLD_MARGIN_PS := 10
 
 # global and detailed route
 # the margin covers the step from global-route estimates to extracted wires
-export GRT_SETUP_MARGIN_PS := 10
+# (run 6: +10.7 ps at global route, -7.4 ps routed)
+export GRT_SETUP_MARGIN_PS := 20
 # detailed routing starts only within this much of meeting setup at global route
 export GRT_SETUP_LIMIT_PS := 30
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

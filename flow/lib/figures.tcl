@@ -70,3 +70,13 @@ proc write_figures {file lines} {
   close $channel
   puts [join $lines \n]
 }
+
+# overflow and the summary line of a global route log
+proc overflow {log} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+%)\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> usage horizontal vertical total]} {
+    error "no congestion summary in the global route log"
+  }
+  regexp {Total wirelength: (\d+)} $log -> wirelength
+  list $total [format "global route: usage %s, overflow %d horizontal, %d vertical, %d total, %d um of wire" \
+    $usage $horizontal $vertical $total $wirelength]
+}

@@ -1,0 +1,63 @@
+# Functional timing after the shift-mode hold buffers of flow/grt_shift.tcl,
+# a setup repair that keeps every buffer if they cost setup, and the gate to
+# detailed routing.
+source flow/lib/corners.tcl
+source flow/lib/figures.tcl
+
+set build $::env(FLOW_BUILD)
+file mkdir $build/reports
+
+read_db $build/5_grt_shift.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+set before [concat [list "functional, after the shift-mode hold buffers:"] [timing_figures]]
+puts [join $before \n]
+
+# Hold buffers on a crossing may share a path with a functional one. Setup is
+# repaired again without removing buffers, so that shift-mode hold stays met.
+set_case_analysis 0 [get_ports scan_en]
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+set repaired 0
+if {$worst < $::env(GRT_SETUP_MARGIN_PS)} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal
+  detailed_placement
+  set repaired 1
+}
+unset_case_analysis [get_ports scan_en]
+tee -variable route_log [list global_route -end_incremental -verbose \
+  -congestion_report_file $build/reports/grt_check_congestion.rpt]
+lassign [overflow $route_log] total route_line
+# The incremental route left 5 edges of overflow after the 731 shift-mode hold
+# buffers of run 8; a whole global route from the current placement clears
+# such a residue.
+if {$total > 0} {
+  puts "incremental route: $route_line; routed again as a whole"
+  tee -variable route_log [list global_route -allow_congestion -verbose \
+    -congestion_report_file $build/reports/grt_check_congestion.rpt]
+  lassign [overflow $route_log] total route_line
+}
+check_placement -verbose -report_file_name $build/reports/grt_check_placement.txt
+estimate_parasitics -global_routing
+
+set figures [concat $before [list "setup repaired again: [expr {$repaired ? {yes} : {no}}]" $route_line] \
+  [cell_figures] [timing_figures]]
+write_figures $build/reports/grt_check.txt $figures
+
+# gate to detailed routing
+set_case_analysis 0 [get_ports scan_en]
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$total > 0 || $worst < -$::env(GRT_SETUP_LIMIT_PS)} {
+  write_db $build/5_grt_failed.odb
+  puts [format "global route failed: overflow %d, worst setup slack %.1f ps" $total $worst]
+  exit 1
+}
+write_db $build/5_grt.odb
