@@ -93,6 +93,9 @@ synth: $(FLOW_BUILD)/1_synth.v
 run_openroad = @mkdir -p $(LOGS); echo "$(1): log in $(LOGS)/$(2).log"; start=$$SECONDS; \
   $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
   || { tail -30 $(LOGS)/$(2).log; exit 1; }; echo "$(1): $$((SECONDS - start)) s"
+# the same, after environment settings on the recipe's line
+run_openroad_line = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+  || { tail -30 $(LOGS)/$(2).log; exit 1; }; echo "$(2): done"
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(FLOW_BUILD)/1_synth.v $(TECH_FILES) $(CELL_LEFS) $(MACRO_LEFS)
 FLOORPLAN_SETTINGS := SITE TAP_CELL SCAN_FLOP FLOP_PATTERN CORE_UTILIZATION DIE_ASPECT CORE_MARGIN NORTH_BAND \
@@ -181,16 +184,28 @@ $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 $(FLOW_BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_openroad,route,6_route)
 
-ECO_INPUTS := flow/eco.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/6_route.odb $(SDC_FILE) $(RC_TCL) \
-  $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
-ECO_SETTINGS := SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS \
-  TIE_HIGH TIE_LOW BUFFER_CELL
+ECO_INPUTS := flow/eco.tcl flow/eco_critical.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl $(FLOW_BUILD)/6_route.odb $(SDC_FILE) \
+  $(SHIFT_SDC_FILE) $(RC_TCL) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES \
+  ECO_HOLD_MARGIN_PS ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_CRITICAL_PS
 
 $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
 
+# functional round on the routed block, then the shift-mode round on its result;
+# ECO=0 takes the routed database to the finish stage unchanged
+ECO ?= 1
+ifeq ($(ECO),0)
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_route.odb
+	cp $< $@
+	@mkdir -p $(FLOW_BUILD)/reports
+	echo "no ECO (ECO=0): the routed database unchanged" > $(FLOW_BUILD)/reports/eco.txt
+else
 $(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco.sum
-	$(call run_openroad,eco,6_eco)
+	ECO_MODE=func ECO_INPUT=6_route ECO_OUTPUT=6_eco_func $(call run_openroad_line,eco,6_eco_func)
+	ECO_INPUT=6_eco_func $(call run_openroad_line,eco_critical,6_eco_critical)
+	ECO_MODE=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco $(call run_openroad_line,eco,6_eco_shift)
+endif
 
 FINISH_INPUTS := flow/finish.tcl flow/lib/corners.tcl $(FLOW_BUILD)/6_eco.odb $(SDC_FILE) $(RC_TCL) $(RCX_RULES) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)

@@ -1,26 +1,42 @@
 source flow/lib/corners.tcl
 source flow/lib/figures.tcl
+source flow/lib/shift_figures.tcl
 
+# One ECO round on the routed block, in the mode that ECO_MODE names:
+# func repairs setup and hold with the functional constraints, shift repairs
+# hold with the shift constraints. The stage runs func on the routed database
+# and then shift on func's result, each with its own detailed route.
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
 
-read_db $build/6_route.odb
+# The extracted wires are read before the constraints: the port budgets take
+# the register nearest the mean clock arrival as their reference when the
+# constraints are read, and without wires that choice missed by up to 140 ps
+# in shift mode (run 8, scan_in against fab_clk).
+read_db $build/$input.odb
 read_corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$input.spef
+}
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_route.spef
+
+# figures: functional setup and hold with scan_en free, or shift-mode hold
+proc eco_figures {mode} {
+  if {$mode eq "func"} {
+    return [timing_figures]
+  }
+  return [shift_hold_figures]
 }
-set before [concat [list "before the ECO:"] [timing_figures]]
+set before [concat [list "$mode mode, before the ECO:"] [eco_figures $mode]]
 puts [join $before \n]
 
-# misses on the extracted wires
-set_case_analysis 0 [get_ports scan_en]
-set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-unset_case_analysis [get_ports scan_en]
-set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 # cells and pins as routed
 set block [ord::get_db_block]
 remove_fillers
@@ -45,12 +61,60 @@ foreach net [$block getNets] {
 # Only new and resized cells may move, so that the rest keep their wires.
 set_dont_use $::env(DONT_USE)
 global_route -start_incremental
-set_case_analysis 0 [get_ports scan_en]
-if {$worst_setup < 0} {
-  repair_timing -setup -setup_margin 0
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  unset_case_analysis [get_ports scan_en]
 }
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "shift"} {
+  # nets of tight functional paths, listed by flow/eco_critical.tcl
+  set channel [open $build/reports/eco_critical_nets.txt]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set protected [get_nets -quiet $names]
+  if {[llength $protected] != [llength $names]} {
+    error "[llength $names] critical nets listed, [llength $protected] found"
+  }
+  set_dont_touch $protected
+  puts "nets of tight functional paths left alone: [llength $protected]"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+if {$mode eq "shift"} {
+  unset_dont_touch $protected
+}
+
+# a buffer at each test control port that drives its loads directly
+# Port buffering and electrical repair pass by an input under case analysis,
+# and test_mode reached the three reset synchronizers' bypass gates across the
+# die from its port with 0.53 ns of slew at SS (run 8 routed).
+if {$mode eq "func"} {
+  set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+  foreach name $::env(ECO_PORT_BUFFERS) {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set inner [odb::dbNet_create $block ${name}_buffered]
+    foreach load $loads {
+      $load disconnect
+      $load connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    puts "port $name: buffer [$buffer getName] for [llength $loads] loads"
+  }
+  global_connect
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -112,7 +176,9 @@ proc marker_nets {file} {
   set text [read $channel]
   close $channel
   foreach {-> sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach token $sources {
+    # names keep the backslashes of the database, so the line is split on
+    # white space rather than read as a list
+    foreach token [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.+)$} $token -> name]} {
         lappend names $name
       } elseif {![string match *:* $token]} {
@@ -135,69 +201,83 @@ proc reroute_nets {nets} {
 }
 
 proc route_changed {build} {
-  set log $build/logs/6_eco.log
+  set log $build/logs/6_eco_${::mode}.log
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    file delete -force $build/reports/eco_drc.rpt
-    if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    file delete -force $build/reports/eco_${::mode}_drc.rpt
+    set start [file size $log]
+    if {![catch {detailed_route -output_drc $build/reports/eco_${::mode}_drc.rpt -verbose 1} message]} {
       set nets {}
-      foreach name [marker_nets $build/reports/eco_drc.rpt] {
+      foreach name [marker_nets $build/reports/eco_${::mode}_drc.rpt] {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial]} {
           lappend nets $net
         }
       }
-      if {![llength $nets] || $attempt == 4} {
+      if {![llength $nets] || $attempt == 6} {
         return
       }
       puts "route attempt $attempt left markers on [llength $nets] nets: their wires are routed again"
       reroute_nets $nets
       continue
     }
+    # every pin without access in this attempt's part of the log
     set channel [open $log]
+    seek $channel $start
     set text [read $channel]
     close $channel
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [lindex [regexp -all -inline {DRT-1231\][^\n]*} $text] end] -> inst_name pin]} {
+    set nets {}
+    foreach {-> inst_name pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "detailed route: $message; no instance $inst_name"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} {
       error "detailed route: $message"
     }
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-    puts "pin $inst_name/$pin has no access point: the wires of [$net getName] are routed again"
-    reroute_nets [list $net]
+    set nets [lsort -unique $nets]
+    puts "attempt $attempt: [llength $nets] pins without access point: their nets' wires are routed again"
+    reroute_nets $nets
   }
   error "detailed route: pins without access after $attempt attempts"
 }
 route_changed $build
-set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.txt]
+set antenna_nets [check_antennas -report_file $build/reports/eco_${mode}_antennas.txt]
 if {$antenna_nets} {
   repair_antennas -jumper_only
   route_changed $build
-  set antenna_nets [check_antennas -report_file $build/reports/eco_antennas.txt]
+  set antenna_nets [check_antennas -report_file $build/reports/eco_${mode}_antennas.txt]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose -report_file_name $build/reports/eco_check_placement.txt
+check_placement -verbose -report_file_name $build/reports/eco_${mode}_check_placement.txt
 
 set markers 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set channel [open $build/reports/eco_drc.rpt]
+if {[file exists $build/reports/eco_${mode}_drc.rpt]} {
+  set channel [open $build/reports/eco_${mode}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
 if {$markers || $antenna_nets} {
-  write_db $build/6_eco_failed.odb
+  write_db $build/${output}_failed.odb
 } else {
-  write_db $build/6_eco.odb
+  write_db $build/$output.odb
 }
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_eco.spef
+write_spef $build/$output.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_eco.spef
+  read_spef -corner $corner $build/$output.spef
 }
-write_figures $build/reports/eco.txt [concat $before [list "after the ECO:" "cells added: $added" \
+write_figures $build/reports/eco_$mode.txt [concat $before [list "$mode mode, after the ECO:" "cells added: $added" \
   "nets routed again: $changed" "router markers: $markers" "antenna nets: $antenna_nets"] \
-  [cell_figures] [timing_figures]]
+  [cell_figures] [eco_figures $mode]]
 
 if {$markers || $antenna_nets} {
   puts "ECO route failed: $markers markers, $antenna_nets antenna nets"

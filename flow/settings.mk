@@ -122,6 +122,13 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # routed ECO
 # the margin covers the buffers' own wires, estimated until they are routed
 export ECO_HOLD_MARGIN_PS := 5
+# test control ports that get a buffer in the ECO stage: under case analysis,
+# port buffering and electrical repair pass them by
+export ECO_PORT_BUFFERS := test_mode
+export PORT_BUFFER_CELL := BUFx4f_ASAP7_75t_L
+# functional setup slack at SS below which the shift-mode ECO round leaves a
+# path's nets alone (a hold buffer costs about 20 ps)
+export ECO_CRITICAL_PS := 30
 
 # final views
 VIEWS := $(FLOW_BUILD)/views

@@ -1,0 +1,34 @@
+# Nets on functional paths with little setup slack, after the functional ECO
+# round. The shift-mode round repairs hold with constraints that time the
+# three clocks as one 100 MHz tester clock, where every path has nanoseconds
+# of setup to spare, so it would put its buffers on these nets as readily as
+# on any other: they are listed here, and that round leaves them alone.
+source flow/lib/corners.tcl
+
+set build $::env(FLOW_BUILD)
+set input $::env(ECO_INPUT)
+read_db $build/$input.odb
+read_corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$input.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_case_analysis 0 [get_ports scan_en]
+
+set nets [dict create]
+set ends 0
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_CRITICAL_PS)] {
+  incr ends
+  foreach pin [[$path_end path] pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+}
+set channel [open $build/reports/eco_critical_nets.txt w]
+puts $channel [join [lsort [dict keys $nets]] \n]
+close $channel
+puts [format "functional setup within %s ps at SS: %d endpoints, %d nets" $::env(ECO_CRITICAL_PS) $ends [dict size $nets]]

@@ -1,0 +1,17 @@
+# Shift-mode hold at each corner: the worst slack and the number of endpoints
+# below 0. flow/grt_shift.tcl, which ran first, keeps an older copy of this
+# procedure that prints 0.0 ps as the worst slack when no endpoint misses.
+proc shift_hold_figures {} {
+  set lines {}
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set worst 1.0
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$path slack])}]
+    }
+    lappend lines [format "shift hold %s: worst %.1f ps, %d endpoints below 0" $corner [expr {$worst * 1e12}] \
+      [llength $paths]]
+  }
+  return $lines
+}
