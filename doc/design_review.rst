@@ -146,6 +146,19 @@ Bench runs are named as in ``design.json``.
        ends, and the M5 straps are sized for it before the outline is
        frozen.
      - ``scripts/ir_end_fed.py``. The M5 straps were widened to 0.6 um and
-       the M7 straps to 0.64 um (run 7), which gives 2.00% at 25 mW of cell
-       power but 3.02% at the 51.9 mW that sign-off measured (open, listed in
-       ``signoff/pending``)
+       the M7 straps to 0.64 um (run 7), which gave 2.00% at 25 mW of cell
+       power but 3.02% at the 51.9 mW that sign-off measured. M7 cannot
+       widen further within the 35% share, so the M5 straps went to 0.792 um
+       (run 8): 2.84% against 3.11% on the same placement at 51.9 mW
+   * - R19
+     - When the ring domain leaves reset in the middle of a frame, the stops
+       take the frame's remaining bytes for a new frame, and a lane stop
+       forwards them to ``ring_out`` as a short frame.
+     - medium
+     - The specification (Resets) says that bytes still arriving when the
+       domain leaves reset are dropped by every stop up to the next gap in
+       valid; a stop takes ``in_run`` from ``in_valid`` during reset, so
+       such a run never starts a frame.
+     - bench ``ring_reset`` with random power-up values, seeds 1 to 6 on the
+       RTL (failed from seeds 2 and 3 in the run 6 sign-off's gate-level
+       simulation)

@@ -108,3 +108,14 @@ figure that the stage does not give.
      - 0
      - 0
      - r08_grid_scan_order.rst
+   * - 8
+     - c0a786c RTL, flow of the commit that carries r09
+     - detailed route, whole sign-off (no ECO)
+     - 135,565
+     - \-
+     - 8.2 / 116.3
+     - 0.0
+     - -4.8 (FF)
+     - 0
+     - 0
+     - r09_frozen_rtl_shift_hold.rst

@@ -11,36 +11,39 @@ formats, path tables and counters. The block is built flat on the ASAP7 kit
 with the metal stack cut at M7, at 800 MHz (`core_clk`), 1.0 GHz (`fab_clk`)
 and 100 MHz (`ring_clk`), with 16 SRAM macros.
 
-The design is not signed off, and its RTL is not frozen. The block has been
-routed clean at full size (runs 6 and 7), and the whole sign-off run has
-judged the routed run 6 database in both modes: 23 checks pass, and gatesim,
-rtl, slack, clocks, electrical and record fail. Each miss stands in
-`signoff/pending` with its figure. The misses and their causes are in
-`runs/r07_first_routed_signoff.rst`.
+The design is not signed off. The RTL is frozen at commit c0a786c: a later
+RTL change needs a reason from a report, a review or a failing test. Run 8
+took that RTL from synthesis to GDS and through the whole sign-off run in
+both modes (`runs/r09_frozen_rtl_shift_hold.rst`): 24 checks pass; slack,
+electrical and rtl stay open, each a row in `signoff/pending` with its
+figure; gatesim and record failed only on pending rows that nothing failed
+under, which are now removed. The block was signed off as routed, without
+its ECO, whose detailed route did not finish in the session.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput, four lanes | 64 bytes a cycle (63.9 measured) | 63.96 | bench `workload`, commit b99f80f; sign-off goal, run 6 |
+| Sustained throughput, four lanes | 64 bytes a cycle (63.9 measured) | 63.96 | bench `workload`, commit b99f80f; sign-off goal, run 8 |
 | 17-byte items, one lane | 16 bytes a cycle | 16.01 | bench `item17`, b99f80f |
 | Key decision from the first valid head | 7 core cycles | 5 | bench `review` (KEY_DELAY), b99f80f |
 | Key decision from the head's first byte in the window | reported | 14 | bench `review`, b99f80f |
-| Setup at SS, routed, `core_clk` / `fab_clk` | 0 ps | +7.0 / +108.1 ps (run 7); sign-off -7.4 ps on 1 endpoint (run 6) | run 7, 19a94dc; run 6 sign-off, 82bd815 |
-| Hold, routed | 0 ps | -2.1 ps at FF (run 7); sign-off -10.2 ps at FF on 165 endpoints in func, -218.7 ps in shift (run 6) | runs 6 and 7 |
-| Router markers | 0 | 0 (runs 6 and 7); 251 after the run 7 ECO | runs 6 and 7 |
-| DRC | no class beyond a stock block's | pass (68,741 markers in the 15 rules that stock blocks break) | run 6 sign-off |
-| LVS | pass | pass (metal traced to cell pins, the memories as LEF black boxes) | run 6 sign-off |
-| Power at the workload | reported | 154.17 mW, of which 102.31 mW in the memories | run 6 sign-off |
-| Static IR drop, fed along the M7 pins | at most 3% | 1.45% | run 6 sign-off |
-| Static IR drop, fed at the strap ends | at most 3% | 3.02% VDD / 3.00% VSS (miss) | run 7 grid, `scripts/ir_end_fed.py` |
-| Grid share of M6 / M7 tracks | at most 35% each | 20.0% / 33.2% | run 7 (`pdn` stage) |
-| SLVT share | at most 35% | 0.2% | run 7 |
-| Utilization | 52% at the start | 52.0% by the plan's definition, 57.4% routed | runs 3 and 7 |
-| Outline | 1.6:1, long side east-west | die 286.848 x 179.280 um, core 282.528 x 174.960 um | runs 3 to 7 |
-| Scan | 16 balanced chains, every chain shifts | 16 chains of 1,402 to 1,403 flops, 2 lockup latches, all shift on the routed netlist | run 6 `6_final.odb` (`scripts/scan_shift/run_scan_shift.py`) |
-| No shape on M8, M9, V7, V8 | none | none (`scripts/check_gds_layers.py` on `6_final.gds`) | run 6 |
-| Planned size | about 52,000 cells | 114,116 cells synthesized, 133,420 routed | runs 6 and 7 |
+| Setup, routed | 0 ps | sign-off func +8.2 ps SS, +201.6 ps TT, +248.2 ps FF, TNS 0; flow at SS +8.2 / +116.3 ps (`core_clk` / `fab_clk`) | run 8 sign-off |
+| Hold, routed | 0 ps | func +12.0 ps SS, +7.0 ps TT, -4.8 ps FF (21 endpoints); shift -140.5 ps SS on 240 endpoints, removal -7.0 ps (misses) | run 8 sign-off |
+| Clock slew, port-register skew | 60 ps at TT; as locked | 47.2 ps; at most 30 ps (core), 27 ps (fab) | run 8 sign-off |
+| Router markers | 0 | 0 | run 8 |
+| DRC | no class beyond a stock block's | pass (0 violations; 90,081 markers in the rules that stock blocks break) | run 8 sign-off |
+| LVS | pass | pass (metal traced to cell pins, the memories as LEF black boxes) | run 8 sign-off |
+| Power at the workload | reported | 154.14 mW at TT, of which 102.33 mW in the memories | run 8 sign-off |
+| Static IR drop, fed along the M7 pins | at most 3% | 1.35% VDD, 0.91% VSS | run 8 sign-off |
+| Static IR drop, fed at the strap ends | at most 3% | 2.79% VDD / 2.75% VSS at 51.81 mW of cell power | run 8, `scripts/ir_end_fed.py` |
+| Grid share of M6 / M7 tracks | at most 35% each | 20.0% / 33.2% (M5 33.6%) | run 8 |
+| SLVT share | at most 35% | 0.3% | run 8 |
+| Utilization | 52% at the start | 52.0% by the plan's definition, 57.7% routed | run 8 |
+| Outline | 1.6:1, long side east-west | die 286.848 x 179.280 um, core 282.528 x 174.960 um | runs 3 to 8 |
+| Scan | 16 balanced chains, every chain shifts | 16 chains of 1,402 to 1,403 flops, 2 lockup latches, all shift on the routed netlist | run 8 `6_final.odb` (`scripts/scan_shift/run_scan_shift.py`) |
+| No shape on M8, M9, V7, V8 | none | none (`scripts/check_gds_layers.py` on `6_final.gds`) | run 8 |
+| Planned size | about 52,000 cells | 114,168 cells synthesized, 135,565 routed | run 8 |
 
 The memories have a typical view only, so every timing figure that rests on
 them is an estimate. The planned size was corrected in the plan from the
@@ -51,7 +54,7 @@ the smallest allowed `STACK_DEPTH` of 12.
 
 ![docdec after detailed route](doc/layout.png)
 
-Run 6 after detailed routing, drawn on M2 to M7 only: the M7 straps
+Run 8 after detailed routing, drawn on M2 to M7 only: the M7 straps
 (yellow), the pass-through bus across the middle on M6 (cyan), and the FIFO
 macros in the north row and the path-table macros in the south row (black,
 since they have no layout). `make gds` draws the routed block the same way
@@ -83,6 +86,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. Python tests use pytest.
     make                   # the flow to GDS, the hand-off views and the layer-use report
     make place NUM_THREADS=8
     make signoff           # the flow, signoff run signoff/docdec.toml and the project's own checks
+    make signoff ECO=0     # the same with the routed database taken to the finish stage without the ECO (run 8)
+    make tcl SCRIPT=FILE   # an OpenROAD script of one's own in the flow's settings, for inspection
 
 `tests/run.sh` runs the lock check, the model tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state reset check, the flow
