@@ -98,7 +98,7 @@ run_openroad_line = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS
   || { tail -30 $(LOGS)/$(2).log; exit 1; }; echo "$(2): done"
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(FLOW_BUILD)/1_synth.v $(TECH_FILES) $(CELL_LEFS) $(MACRO_LEFS)
-FLOORPLAN_SETTINGS := SITE TAP_CELL SCAN_FLOP FLOP_PATTERN CORE_UTILIZATION DIE_ASPECT CORE_MARGIN NORTH_BAND \
+FLOORPLAN_SETTINGS := SITE TAP_CELL SCAN_FLOP FLOP_PATTERN DIE_AREA CORE_AREA PLACE_DENSITY NORTH_BAND \
   SOUTH_STRIP LANE_BAND_MIN FIFO_CHANNEL TABLE_CHANNEL MACRO_HALO MOUTH_DEPTH TAP_DISTANCE LANE_PATTERN FIFO_MACRO TABLE_MACRO \
   PASS_WEST_PATTERNS PASS_EAST_PATTERNS PASS_REGION_HEIGHT PASS_REGION_DENSITY PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST
 
@@ -138,9 +138,9 @@ $(STAMPS)/scan.sum: $(SCAN_INPUTS) FORCE
 $(FLOW_BUILD)/4_scan.odb: $(STAMPS)/scan.sum
 	$(call run_openroad,scan,4_scan)
 
-CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/4_scan.odb $(SDC_FILE) $(RC_TCL) \
+CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/4_scan.odb $(SDC_FILE) $(RC_TCL) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
-CTS_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_CLOCK_PINS \
+CTS_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_CLOCK_PINS MEMORY_CLOCK_LEAD \
   CLOCK_WIRE_LAYER CTS_BUFFER CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS
 
 $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
@@ -149,7 +149,7 @@ $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	$(call run_openroad,cts,5_cts)
 
-GRT_INPUTS := flow/grt.tcl flow/clock_leaves.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILE) $(RC_TCL) \
+GRT_INPUTS := flow/grt.tcl flow/clock_leaves.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILE) $(RC_TCL) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 GRT_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
   CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS CTS_BUFFER CLOCK_SLEW_LIMIT_PS \
@@ -161,7 +161,7 @@ $(STAMPS)/grt.sum: $(GRT_INPUTS) FORCE
 $(FLOW_BUILD)/5_grt_func.odb: $(STAMPS)/grt.sum
 	$(call run_openroad,grt,5_grt)
 
-GRT_SHIFT_INPUTS := flow/grt_shift.tcl flow/grt_check.tcl flow/lib/corners.tcl flow/lib/figures.tcl \
+GRT_SHIFT_INPUTS := flow/grt_shift.tcl flow/grt_check.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl \
   $(FLOW_BUILD)/5_grt_func.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(RC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 GRT_SHIFT_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
   ROUTING_ADJUSTMENT CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS
@@ -184,9 +184,10 @@ $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 $(FLOW_BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_openroad,route,6_route)
 
-ECO_INPUTS := flow/eco.tcl flow/eco_critical.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl $(FLOW_BUILD)/6_route.odb $(SDC_FILE) \
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_critical.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl $(FLOW_BUILD)/6_route.odb $(SDC_FILE) \
   $(SHIFT_SDC_FILE) $(RC_TCL) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
-ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES \
+ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
+  CLOCK_WIRE_LAYER FILL_CELLS RCX_RULES \
   ECO_HOLD_MARGIN_PS ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_CRITICAL_PS
 
 $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
@@ -201,16 +202,26 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_route.odb
 	@mkdir -p $(FLOW_BUILD)/reports
 	echo "no ECO (ECO=0): the routed database unchanged" > $(FLOW_BUILD)/reports/eco.txt
 else
+# route attempts of one round, each in a session of its own; status 3 asks
+# for another attempt (flow/eco_route.tcl)
+eco_route = for attempt in 1 2 3 4; do \
+  log=$(LOGS)/$(1)_route$$attempt.log; \
+  ECO_ROUTE_LOG=$$log $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/eco_route.tcl > $$log 2>&1 && break; \
+  status=$$?; if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -30 $$log; exit 1; fi; \
+  done; echo "$(1) route: done"
+
 $(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	ECO_MODE=func ECO_INPUT=6_route ECO_OUTPUT=6_eco_func $(call run_openroad_line,eco,6_eco_func)
+	export ECO_MODE=func ECO_OUTPUT=6_eco_func; $(call eco_route,6_eco_func)
 	ECO_INPUT=6_eco_func $(call run_openroad_line,eco_critical,6_eco_critical)
 	ECO_MODE=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco $(call run_openroad_line,eco,6_eco_shift)
+	export ECO_MODE=shift ECO_OUTPUT=6_eco; $(call eco_route,6_eco_shift)
 endif
 
 FINISH_INPUTS := flow/finish.tcl flow/lib/corners.tcl $(FLOW_BUILD)/6_eco.odb $(SDC_FILE) $(RC_TCL) $(RCX_RULES) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 FINISH_SETTINGS := SDC_FILE PHYSICAL_CELLS RCX_RULES VIEW_CORNERS
-FINISH_OUTPUTS := $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.sdc $(VIEWS)/$(DESIGN_TOP).lef \
+FINISH_OUTPUTS := $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(VIEWS)/$(DESIGN_TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
 
 $(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
@@ -232,6 +243,13 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib: flow/model.tcl $(FLOW_BUILD)/6_final.odb $(VIEWS)/
 	MODEL_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/model.tcl \
 	  > $(LOGS)/6_model_$*.log 2>&1 || { tail -30 $(LOGS)/6_model_$*.log; exit 1; }
 
+# hand-off constraints, one mode a session
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: flow/sdc_view.tcl flow/lib/stage.tcl $(FLOW_BUILD)/6_final.odb $(VIEWS)/$(DESIGN_TOP)_ss.spef \
+  $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(LOGS); echo "constraints $*: log in $(LOGS)/6_sdc_$*.log"
+	VIEW_MODE=$* $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/sdc_view.tcl \
+	  > $(LOGS)/6_sdc_$*.log 2>&1 || { tail -30 $(LOGS)/6_sdc_$*.log; exit 1; }
+
 # layout
 $(FLOW_BUILD)/6_final.gds: flow/gds.py $(FLOW_BUILD)/6_final.def $(TECH_LEF)
 	@mkdir -p $(LOGS); echo "gds: log in $(LOGS)/6_gds.log"
@@ -240,16 +258,17 @@ $(FLOW_BUILD)/6_final.gds: flow/gds.py $(FLOW_BUILD)/6_final.def $(TECH_LEF)
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_gds.log
 
-$(FLOW_BUILD)/reports/layout.png: flow/picture.py $(FLOW_BUILD)/6_final.gds
+$(FLOW_BUILD)/reports/layout.png: flow/picture.py $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.def
 	$(KLAYOUT) -zz -r flow/picture.py -rd gds=$(FLOW_BUILD)/6_final.gds -rd layers=$(TECH_DIR)/asap7_m7.lyp \
-	  -rd width=900 -rd output=$@
+	  -rd def=$(FLOW_BUILD)/6_final.def -rd lefs="$(MACRO_LEFS)" -rd width=900 -rd output=$@
 
 .PHONY: floorplan pdn place scan cts grt route eco finish views gds
 grt: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb $(FINISH_OUTPUTS)
-views: finish $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+views: finish $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) \
+  $(foreach mode,func shift,$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
 gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/layout.png
 cts: $(FLOW_BUILD)/5_cts.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -272,6 +291,15 @@ layer-use: $(FLOW_BUILD)/4_place.odb
 layer-use-final: $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -python -exit flow/tech/layer_use.py $< | tee $(FLOW_BUILD)/reports/layer_use_final.txt
 
+# clock insertion delay and skew, one corner a session
+.PHONY: clock-insertion
+clock-insertion: $(FLOW_BUILD)/6_final.odb $(VIEWS)/model.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
+	@mkdir -p $(FLOW_BUILD)/reports
+	for corner in $(VIEW_CORNERS); do \
+	  CLOCK_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/clock_insertion.tcl \
+	    | grep -v '^\[INFO' | tee $(FLOW_BUILD)/reports/clock_insertion_$$corner.txt; \
+	done
+
 # sign-off and the project's own checks
 # Every check runs, whatever an earlier one gave, and the target fails at the
 # end if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -282,6 +310,7 @@ SIGNOFF_CHECKS := \
   "$(PYTHON) scripts/reset_xcheck/run.py" \
   "$(PYTHON) scripts/check_share.py $(FLOW_BUILD)/6_final.odb" \
   "$(PYTHON) scripts/check_gds_layers.py $(FLOW_BUILD)/6_final.gds" \
+  "$(OPENROAD) -python -exit -no_splash scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN_TOP).lef --db $(FLOW_BUILD)/6_final.odb" \
   "$(PYTHON) scripts/ir_end_fed.py $(FLOW_BUILD)/6_final.odb" \
   "$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/4_scan.odb" \
   "$(OPENROAD) -python -exit flow/tech/layer_use.py $(FLOW_BUILD)/6_final.odb"

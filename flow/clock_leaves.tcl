@@ -8,7 +8,6 @@
 # stages to every pin stays the same.
 proc split_slow_clock_nets {limit_ps} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
   set dbu [$block getDbUnitsPerMicron]
   set lines {}
   foreach net [$block getNets] {
@@ -88,19 +87,13 @@ proc split_slow_clock_nets {limit_ps} {
     while {[$block findNet "[$net getName]_far$suffix"] ne "NULL"} {
       incr suffix
     }
-    set name "[$net getName]_far$suffix"
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set far_net [odb::dbNet_create $block $name]
-    $far_net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $far_net
+    lassign [add_clock_buffer "[$net getName]_far$suffix" $input \
+      [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]] buffer far_net
     foreach entry $far {
       set iterm [lindex $entry 1]
       $iterm disconnect
       $iterm connect $far_net
     }
-    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-    $buffer setPlacementStatus PLACED
     lappend lines [format "%s: %.1f ps at its farthest pin, %d of %d pins to %s" \
       [$net getName] $worst [llength $far] [llength $sinks] [$buffer getName]]
   }

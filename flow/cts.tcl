@@ -1,4 +1,4 @@
-source flow/lib/corners.tcl
+source flow/lib/stage.tcl
 source flow/lib/figures.tcl
 
 set build $::env(FLOW_BUILD)
@@ -86,9 +86,23 @@ foreach entry $memory_pins {
 
 # A memory's clock pin lies on its edge, up to tens of microns from the leaf
 # buffer, and hung on the leaf's own net it was clocked about 50 ps after the
-# flops. Each pin gets a buffer of its own beside it, fed from the net that
-# drives the nearest leaf buffer, so that it sees the leaf's latency.
+# flops. Each pin gets a buffer of its own beside it. The memories' inputs
+# need about 50 ps of hold, and on run 8 their paths took 3,684 of the 9,869
+# hold buffers, while the same inputs had 550 ps of setup to spare at SS. So
+# the buffer is fed from MEMORY_CLOCK_LEAD levels above the nearest leaf
+# buffer, which clocks the memory that many tree stages early.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+proc tree_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master in [list $::env(CTS_BUFFER) $::env(CTS_ROOT_BUFFER)]} {
+        return [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+  return ""
+}
 foreach entry $memory_pins {
   lassign $entry iterm root
   set box [$iterm getBBox]
@@ -109,16 +123,20 @@ foreach entry $memory_pins {
     $iterm connect $best
     set how "on [$best getName]"
   } else {
+    set levels 0
+    while {$levels < $::env(MEMORY_CLOCK_LEAD)} {
+      set upper [tree_input $best_input]
+      if {$upper eq "" || $upper eq "NULL"} {
+        break
+      }
+      set best_input $upper
+      incr levels
+    }
     set name "[string map {. _} $inst_name]_[[$iterm getMTerm] getName]_clock"
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best_input
-    [$buffer findITerm Y] connect $net
+    lassign [add_clock_buffer $name $best_input \
+      [expr {max($x - [$buffer_master getWidth], [[$block getCoreArea] xMin])}] $y] buffer net
     $iterm connect $net
-    $buffer setLocation [expr {max($x - [$buffer_master getWidth], [[$block getCoreArea] xMin])}] $y
-    $buffer setPlacementStatus PLACED
-    set how "buffered from [$best_input getName]"
+    set how "buffered from [$best_input getName], $levels levels above the leaf"
   }
   puts [format "%s/%s %s, %.1f um from the leaf driver" $inst_name [[$iterm getMTerm] getName] \
     $how [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
@@ -136,10 +154,10 @@ detailed_placement
 
 # constraints with the tree
 # Port budgets count from the mean clock arrival once the tree is built, so the
-# constraints are read again.
+# constraints are read again, after the wires (flow/lib/stage.tcl).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 

@@ -1,31 +1,22 @@
-source flow/lib/corners.tcl
+source flow/lib/stage.tcl
 source flow/lib/figures.tcl
 source flow/lib/shift_figures.tcl
 
 # One ECO round on the routed block, in the mode that ECO_MODE names:
 # func repairs setup and hold with the functional constraints, shift repairs
-# hold with the shift constraints. The stage runs func on the routed database
-# and then shift on func's result, each with its own detailed route.
+# hold with the shift constraints. This session makes the edit and leaves the
+# changed nets to flow/eco_route.tcl. The stage runs func on the routed
+# database and then shift on func's result.
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
-
-# The extracted wires are read before the constraints: the port budgets take
-# the register nearest the mean clock arrival as their reference when the
-# constraints are read, and without wires that choice missed by up to 140 ps
-# in shift mode (run 8, scan_in against fab_clk).
-read_db $build/$input.odb
-read_corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$input.spef
+open_stage $build/$input.odb $sdc $build/$input.spef
+if {$mode eq "shift"} {
+  free_scan_enable
 }
-set ::clock_tree_built 1
-read_sdc $sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # figures: functional setup and hold with scan_en free, or shift-mode hold
 proc eco_figures {mode} {
@@ -59,7 +50,6 @@ foreach net [$block getNets] {
 
 # repair
 # Only new and resized cells may move, so that the rest keep their wires.
-set_dont_use $::env(DONT_USE)
 global_route -start_incremental
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
@@ -122,6 +112,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# A site of space on each side of a new cell keeps its neighbours' pins
+# reachable: on run 8 a D pin and a scan-enable pin that abutted new buffers
+# lost every access point (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -155,131 +157,12 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $old_cells]}]
+set added [llength $new_cells]
 puts "ECO: $added cells added, $changed nets to route again"
 global_route -end_incremental
 
-# route, antennas and fill
-# The router can stop at pin access (DRT-1231) on a pin of a net that kept its
-# wires, blocked by those wires next to a new cell. The message is read back
-# from the stage log, the net's wires go too, and the route is tried again.
-# A route that ends with markers is tried again in the same way: on run 7 the
-# new cells' nets ended with 251 markers, most of them shorts on M2 and M3
-# against nets that had kept their wires, so every net that a marker names
-# loses its wires and is routed again.
-proc marker_nets {file} {
-  set names {}
-  if {![file exists $file]} {
-    return $names
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    # names keep the backslashes of the database, so the line is split on
-    # white space rather than read as a list
-    foreach token [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $token -> name]} {
-        lappend names $name
-      } elseif {![string match *:* $token]} {
-        lappend names $token
-      }
-    }
-  }
-  lsort -unique $names
-}
+write_figures $build/reports/eco_$mode.txt [concat $before [list "$mode mode, ECO edit:" "cells added: $added" \
+  "nets routed again: $changed"]]
+file delete -force $build/reports/eco_${mode}_access_nets.txt
+write_db $build/${output}_edit.odb
 
-proc reroute_nets {nets} {
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-}
-
-proc route_changed {build} {
-  set log $build/logs/6_eco_${::mode}.log
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    file delete -force $build/reports/eco_${::mode}_drc.rpt
-    set start [file size $log]
-    if {![catch {detailed_route -output_drc $build/reports/eco_${::mode}_drc.rpt -verbose 1} message]} {
-      set nets {}
-      foreach name [marker_nets $build/reports/eco_${::mode}_drc.rpt] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend nets $net
-        }
-      }
-      if {![llength $nets] || $attempt == 6} {
-        return
-      }
-      puts "route attempt $attempt left markers on [llength $nets] nets: their wires are routed again"
-      reroute_nets $nets
-      continue
-    }
-    # every pin without access in this attempt's part of the log
-    set channel [open $log]
-    seek $channel $start
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {-> inst_name pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "detailed route: $message; no instance $inst_name"
-      }
-      set net [[$inst findITerm $pin] getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    if {![llength $nets]} {
-      error "detailed route: $message"
-    }
-    set nets [lsort -unique $nets]
-    puts "attempt $attempt: [llength $nets] pins without access point: their nets' wires are routed again"
-    reroute_nets $nets
-  }
-  error "detailed route: pins without access after $attempt attempts"
-}
-route_changed $build
-set antenna_nets [check_antennas -report_file $build/reports/eco_${mode}_antennas.txt]
-if {$antenna_nets} {
-  repair_antennas -jumper_only
-  route_changed $build
-  set antenna_nets [check_antennas -report_file $build/reports/eco_${mode}_antennas.txt]
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose -report_file_name $build/reports/eco_${mode}_check_placement.txt
-
-set markers 0
-if {[file exists $build/reports/eco_${mode}_drc.rpt]} {
-  set channel [open $build/reports/eco_${mode}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-if {$markers || $antenna_nets} {
-  write_db $build/${output}_failed.odb
-} else {
-  write_db $build/$output.odb
-}
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/$output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$output.spef
-}
-write_figures $build/reports/eco_$mode.txt [concat $before [list "$mode mode, after the ECO:" "cells added: $added" \
-  "nets routed again: $changed" "router markers: $markers" "antenna nets: $antenna_nets"] \
-  [cell_figures] [eco_figures $mode]]
-
-if {$markers || $antenna_nets} {
-  puts "ECO route failed: $markers markers, $antenna_nets antenna nets"
-  exit 1
-}

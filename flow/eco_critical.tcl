@@ -3,17 +3,11 @@
 # three clocks as one 100 MHz tester clock, where every path has nanoseconds
 # of setup to spare, so it would put its buffers on these nets as readily as
 # on any other: they are listed here, and that round leaves them alone.
-source flow/lib/corners.tcl
+source flow/lib/stage.tcl
 
 set build $::env(FLOW_BUILD)
 set input $::env(ECO_INPUT)
-read_db $build/$input.odb
-read_corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$input.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+open_stage $build/$input.odb $::env(SDC_FILE) $build/$input.spef
 set_case_analysis 0 [get_ports scan_en]
 
 set nets [dict create]

@@ -6,15 +6,12 @@ file mkdir $views
 
 read_db $build/6_eco.odb
 read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # databases and netlist, ahead of extraction, which drops the router's patches
 global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $build/6_final.v
-write_sdc -no_timestamp $build/6_final.sdc
 
 # abstract with the M7 supply pins
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_TOP).lef

@@ -48,8 +48,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die height x solves (aspect x - 2 margin)(x - 2 margin) = core area, so
-# the die, not the core, keeps the aspect ratio.
+# The die and core were fixed at RTL freeze from 52% starting utilization at
+# 1.6:1; utilization is measured against them from then on.
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $::env(SITE)]] ne "NULL"} {
     break
@@ -61,23 +61,21 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 # and on the M4 pitch upwards, which puts their M4 pins on the tracks.
 set x_grid 0.432
 set y_grid 0.048
-set margin $::env(CORE_MARGIN)
-set aspect $::env(DIE_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [snap [expr {$die_height - 2.0 * $margin}] $row_height]
-set core_width [snap [expr {$aspect * $die_height - 2.0 * $margin}] $x_grid]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $::env(PLACE_DENSITY)} {
+  error [format "cells no longer fit the fixed core: %.1f um2 of cells and macros in %.1f um2 is %.1f%%, above the placement density of %.0f%%" \
+    [expr {$cell_area + $macro_area}] [expr {$core_width * $core_height}] [expr {100.0 * $utilization}] \
+    [expr {100.0 * $::env(PLACE_DENSITY)}]]
+}
 
 initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
+  -die_area [list $die_left $die_bottom $die_right $die_top] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(TRACKS_TCL)
 
@@ -288,7 +286,7 @@ lappend figures [format "north band %.2f, fifo row %.2f, lane band %.2f, table r
   [expr {$table_bottom - $core_bottom}]]
 lappend figures [format "standard cells with scan flops: %.1f um2" $cell_area]
 lappend figures [format "macros: %d, %.1f um2" [llength $macros] $macro_area]
-lappend figures [format "utilization: %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+lappend figures [format "utilization: %.1f%%" [expr {100.0 * $utilization}]]
 set report [open $build/reports/floorplan.txt w]
 puts $report [join $figures \n]
 close $report

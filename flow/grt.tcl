@@ -1,22 +1,12 @@
-source flow/lib/corners.tcl
+source flow/lib/stage.tcl
 source flow/lib/figures.tcl
 
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
-
-read_db $build/5_cts.odb
-read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+open_stage $build/5_cts.odb $::env(SDC_FILE) placement
 
 # clock nets with slow far pins, split before the route
 source flow/clock_leaves.tcl
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
 set clock_lines {}
 for {set round 1} {$round <= 3} {incr round} {
   set lines [split_slow_clock_nets $::env(CLOCK_SLEW_LIMIT_PS)]

@@ -1,38 +1,42 @@
 # Functional timing after the shift-mode hold buffers of flow/grt_shift.tcl,
-# a setup repair that keeps every buffer if they cost setup, and the gate to
-# detailed routing.
-source flow/lib/corners.tcl
+# a setup repair that leaves those buffers alone, the residue of functional
+# hold on global-route wires, and the gate to detailed routing.
+source flow/lib/stage.tcl
 source flow/lib/figures.tcl
 
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
-
-read_db $build/5_grt_shift.odb
-read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-
-global_route -start_incremental
-estimate_parasitics -global_routing
+open_stage $build/5_grt_shift.odb $::env(SDC_FILE) global_route
 set before [concat [list "functional, after the shift-mode hold buffers:"] [timing_figures]]
 puts [join $before \n]
 
 # Hold buffers on a crossing may share a path with a functional one. Setup is
-# repaired again without removing buffers, so that shift-mode hold stays met.
+# repaired again without removing or resizing the shift-mode buffers, so that
+# shift-mode hold stays met.
+set channel [open $build/reports/grt_shift_cells.txt]
+set shift_cells [get_cells -quiet [split [string trim [read $channel]] \n]]
+close $channel
+set_dont_touch $shift_cells
 set_case_analysis 0 [get_ports scan_en]
 set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 set repaired 0
 if {$worst < $::env(GRT_SETUP_MARGIN_PS)} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal
-  detailed_placement
+  set_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
   set repaired 1
 }
+
+# functional hold on global-route wires
+# Repair on placement estimates left 21 endpoints at FF up to 4.8 ps short on
+# the routed run 8; the few left here are repaired on the route's wires.
 unset_case_analysis [get_ports scan_en]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$hold_before < $::env(HOLD_MARGIN_PS)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+}
+unset_dont_touch $shift_cells
+detailed_placement
 tee -variable route_log [list global_route -end_incremental -verbose \
   -congestion_report_file $build/reports/grt_check_congestion.rpt]
 lassign [overflow $route_log] total route_line
@@ -48,7 +52,8 @@ if {$total > 0} {
 check_placement -verbose -report_file_name $build/reports/grt_check_placement.txt
 estimate_parasitics -global_routing
 
-set figures [concat $before [list "setup repaired again: [expr {$repaired ? {yes} : {no}}]" $route_line] \
+set figures [concat $before [list "setup repaired again: [expr {$repaired ? {yes} : {no}}]" \
+  [format "functional hold before its repair here: %.1f ps" $hold_before] $route_line] \
   [cell_figures] [timing_figures]]
 write_figures $build/reports/grt_check.txt $figures
 

@@ -1,60 +1,64 @@
 # Hold repair in shift mode, after the functional repair of flow/grt.tcl.
-# The shift constraints time the three clocks as one tester clock and hold
-# scan_en high, so they check hold on paths that the functional constraints
-# leave out: crossings between the domains, scan inputs to the first scan
-# flops, and the reset pins' removal at the synchronizers. The sign-off run
-# on run 6 found 400 such endpoints missing hold by up to 219 ps at SS.
-source flow/lib/corners.tcl
+# The shift constraints time the three clocks as one tester clock, so they
+# check hold on paths that the functional constraints leave out: crossings
+# between the domains, scan inputs to the first scan flops, and the reset
+# pins' removal at the synchronizers. The sign-off run on run 8 found 240 such
+# endpoints missing hold by up to 140 ps at SS. The crossings' first stages
+# have a 1 ns bound in functional operation, so their buffers cost no
+# functional slack.
+source flow/lib/stage.tcl
 source flow/lib/figures.tcl
+source flow/lib/shift_figures.tcl
 
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
-
-read_db $build/5_grt_func.odb
-read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC_FILE)
-set_dont_use $::env(DONT_USE)
+open_stage $build/5_grt_func.odb $::env(SHIFT_SDC_FILE) global_route
+free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-
-# worst hold and the number of endpoints that miss it, at each corner
-proc shift_hold_figures {} {
-  set lines {}
-  foreach corner {slow fast} {
-    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0]
-    set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] : 0}]
-    foreach path $paths {
-      set worst [expr {min($worst, [$path slack])}]
-    }
-    lappend lines [format "shift hold %s: worst %.1f ps, %d endpoints below 0" $corner [expr {$worst * 1e12}] \
-      [llength $paths]]
-  }
-  return $lines
+set block [ord::get_db_block]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
 }
-
-global_route -start_incremental
-estimate_parasitics -global_routing
 set before [concat [list "shift mode, before repair:"] [shift_hold_figures]]
 puts [join $before \n]
+set middle {}
 
 # repair on placement estimates, as the functional hold repair
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
-set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
-detailed_placement
-tee -variable route_log [list global_route -end_incremental -verbose \
-  -congestion_report_file $build/reports/grt_shift_congestion.rpt]
+# The incremental route stopped at GRT-0183 (heap underflow) on a new net
+# after 1,930 buffers, so it is closed before the repair and the whole block
+# is routed again after it. A second round takes what the route's wires
+# left. Raising the margin for it instead took 2,195 more buffers for 8
+# endpoints a few ps short, so the margin stays and the ECO takes the residue.
+global_route -end_incremental
+for {set round 1} {$round <= 2} {incr round} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  detailed_placement
+  tee -variable route_log [list global_route -allow_congestion -verbose \
+    -congestion_report_file $build/reports/grt_shift_congestion.rpt]
+  estimate_parasitics -global_routing
+  lappend middle "round $round, on global-route wires:" {*}[shift_hold_figures]
+  if {[sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+}
+puts [join $middle \n]
 lassign [overflow $route_log] total route_line
 check_placement -verbose -report_file_name $build/reports/grt_shift_check_placement.txt
-estimate_parasitics -global_routing
 
-set figures [concat $before [list "shift mode, after repair:" "cells added: $added" $route_line] \
-  [shift_hold_figures] [cell_figures]]
+# cells added here, which the functional setup repair that follows leaves alone
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_cells [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+set channel [open $build/reports/grt_shift_cells.txt w]
+puts $channel [join $added \n]
+close $channel
+
+set figures [concat $before $middle [list "cells added: [llength $added]" $route_line] [cell_figures]]
 write_figures $build/reports/grt_shift.txt $figures
 write_db $build/5_grt_shift.odb

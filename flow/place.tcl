@@ -267,8 +267,15 @@ if {$stop eq "global"} {
 }
 
 # port buffers, electrical repair and legalization in the primary Vt
+# Port buffering and electrical repair pass by a net under case analysis, and
+# test_mode reached the reset synchronizers' bypass gates across the die from
+# its port with 0.53 ns of slew at SS (run 8). The test controls are freed for
+# these two steps.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
 buffer_ports
 repair_design
+set_case_analysis 0 $test_controls
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

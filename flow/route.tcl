@@ -4,10 +4,9 @@ source flow/lib/figures.tcl
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 
+# the constraints are read once the wires are extracted
 read_db $build/5_grt.odb
 read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -51,6 +50,8 @@ write_spef $build/6_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_route.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 write_figures $build/reports/route.txt [concat [list "router markers: $markers" "antenna nets: $antenna_nets"] \
   [cell_figures] [timing_figures]]
 

@@ -46,9 +46,9 @@ export LATCH_MAP := $(PLATFORM_DIR)/yoSys/cells_latch_L.v
 export SYNTH_PERIOD_PS := 1250
 
 # floorplan
-export CORE_UTILIZATION := 0.52
-export DIE_ASPECT := 1.6
-export CORE_MARGIN := 2.16
+# outline fixed at RTL freeze (52% starting utilization, 1.6:1), in um
+export DIE_AREA := 0 0 286.848 179.280
+export CORE_AREA := 2.16 2.16 284.688 177.120
 export NORTH_BAND := 7.56
 export SOUTH_STRIP := 9.0
 export LANE_BAND_MIN := 40.0
@@ -98,6 +98,8 @@ export MACRO_CLOCK_PINS := clk wclk rclk
 export CLOCK_WIRE_LAYER := M5
 export CTS_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+# tree stages by which the memories are clocked ahead of the flops (flow/cts.tcl)
+export MEMORY_CLOCK_LEAD := 2
 # clock-pin slew at SS on placement estimates above which a clock net is split
 # (sign-off allows 60 ps at TT)
 export CLOCK_SLEW_LIMIT_PS := 55

@@ -11,7 +11,9 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
 
 # rtl
 # The macros' simulation models may be in the file list: they stay black boxes.
-set slang_args [list --top $top --ignore-assertions]
+# Arrays are read as plain flops, not memories, because the memory passes widen
+# them and rename their flops, which the RTL check then cannot pair.
+set slang_args [list --top $top --ignore-assertions --no-implicit-memories]
 foreach macro $::env(MACRO_NAMES) {
   lappend slang_args --blackboxed-module $macro
 }
@@ -26,8 +28,9 @@ hierarchy -check -top $top
 
 # generic synthesis
 # The kit's adder map and the early ABC pass are left out, so that ABC maps the
-# carry logic for delay together with the rest.
-synth -top $top -flatten -noabc
+# carry logic for delay together with the rest. State machines keep their RTL
+# encoding (-nofsm), so that the RTL check can pair their flops.
+synth -top $top -flatten -noabc -nofsm
 opt -purge
 
 # registers keep the names of the signals they drive

@@ -27,6 +27,9 @@ DEFAULT_DATABASE = "build/flow/4_place.odb"
 DEFAULT_SETTINGS = "flow/settings.mk"
 
 ASPECT = 1.6
+# outline fixed at RTL freeze, in um
+DIE_AREA = (0.0, 0.0, 286.848, 179.280)
+CORE_AREA = (2.16, 2.16, 284.688, 177.120)
 ASPECT_TOLERANCE = 0.02
 UTILIZATION_TARGET = 0.52
 UTILIZATION_BAND = (0.50, 0.54)
@@ -144,6 +147,13 @@ def check_aspect(report, block, dbu):
     report.check(error <= ASPECT_TOLERANCE and width > height, "die aspect",
                  f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1 against {ASPECT}:1 within "
                  f"{ASPECT_TOLERANCE:.0%}, long side {'east-west' if width > height else 'north-south'}")
+    core = block.getCoreArea()
+    found = {"die": tuple(v / dbu for v in (die.xMin(), die.yMin(), die.xMax(), die.yMax())),
+             "core": tuple(v / dbu for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))}
+    for name, target in (("die", DIE_AREA), ("core", CORE_AREA)):
+        report.check(all(abs(a - b) < 1e-6 for a, b in zip(found[name], target)), f"{name} outline",
+                     f"{' '.join(f'{v:g}' for v in found[name])} um against the frozen "
+                     f"{' '.join(f'{v:g}' for v in target)} um")
 
 
 def check_utilization(report, block, dbu, cells, placed):
@@ -626,21 +636,21 @@ def check_settings(report, path):
         report.check(False, "flow settings", f"{path} cannot be read: {error}")
         return
     problems = []
-    for name, target in (("CORE_UTILIZATION", UTILIZATION_TARGET), ("DIE_ASPECT", ASPECT)):
+    for name, target in (("DIE_AREA", DIE_AREA), ("CORE_AREA", CORE_AREA)):
         try:
-            value = float(settings[name])
+            value = tuple(float(number) for number in settings[name].split())
         except (KeyError, ValueError):
-            problems.append(f"{name} is missing or not a number")
+            problems.append(f"{name} is missing or not four numbers")
             continue
-        if abs(value - target) > 1e-9:
-            problems.append(f"{name} is {value:g}, not {target:g}")
+        if len(value) != 4 or any(abs(a - b) > 1e-6 for a, b in zip(value, target)):
+            problems.append(f"{name} is {settings[name]}, not the frozen {' '.join(f'{v:g}' for v in target)}")
     high = sorted(name for name, value in settings.items()
                   if re.search(r"\b(" + "|".join(REMOVED_LAYERS) + r")\b", value))
     if high:
         problems.append("settings name a removed layer: " + listed(high))
     report.check(not problems, "flow settings",
-                 f"{path}: CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}, DIE_ASPECT "
-                 f"{settings.get('DIE_ASPECT')}, no setting names {', '.join(REMOVED_LAYERS)}" if not problems
+                 f"{path}: DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')}, "
+                 f"no setting names {', '.join(REMOVED_LAYERS)}" if not problems
                  else f"{path}: " + "; ".join(problems))
 
 

@@ -85,3 +85,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 63.9                      # 64, less the measurement's resolution over the steady-state window
+
+# outline fixed at RTL freeze: 52% starting utilization at 1.6:1, long side east-west
+# (die 286.848 x 179.280 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 51427

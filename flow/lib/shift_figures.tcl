@@ -1,6 +1,4 @@
-# Shift-mode hold at each corner: the worst slack and the number of endpoints
-# below 0. flow/grt_shift.tcl, which ran first, keeps an older copy of this
-# procedure that prints 0.0 ps as the worst slack when no endpoint misses.
+# shift-mode hold at each corner: worst slack and endpoints below 0
 proc shift_hold_figures {} {
   set lines {}
   foreach corner {slow fast} {
