@@ -291,6 +291,12 @@ layer-use: $(FLOW_BUILD)/4_place.odb
 layer-use-final: $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -python -exit flow/tech/layer_use.py $< | tee $(FLOW_BUILD)/reports/layer_use_final.txt
 
+# the views committed with a release: the abstract and the timing models
+.PHONY: release-views
+release-views: views
+	@mkdir -p release
+	cp $(VIEWS)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) release/
+
 # clock insertion delay and skew, one corner a session
 .PHONY: clock-insertion
 clock-insertion: $(FLOW_BUILD)/6_final.odb $(VIEWS)/model.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)

@@ -91,3 +91,12 @@ reason = "the core side holds status and read data while its acknowledge is rais
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch joins each scan chain where it passes from one clock domain to the next"
+
+# hand-off views committed with the release
+[[rebuilt]]
+committed = "release/docdec.lef"
+built = "$flow/views/docdec.lef"
+
+[[rebuilt]]
+committed = "release/docdec_*.lib"
+built = "$flow/views/docdec_*.lib"

@@ -49,6 +49,9 @@ step early signoff run signoff/docdec.toml -D flow="$build/flow" --early "$place
 step floorplan python3 scripts/check_floorplan.py "$placed"
 step floorplan_negative python3 tests/check_floorplan/break_floorplan.py "$placed"
 
+# abstract check on doctored abstracts of the placed database
+step abstract_negative python3 tests/checks/break_abstract.py "$placed"
+
 # GDS layer check on its own bad inputs
 step gds_layers_negative python3 tests/checks/break_gds_layers.py
 
