@@ -204,10 +204,10 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_route.odb
 else
 # route attempts of one round, each in a session of its own; status 3 asks
 # for another attempt (flow/eco_route.tcl)
-eco_route = for attempt in 1 2 3 4; do \
+eco_route = for attempt in 1 2 3 4 5 6; do \
   log=$(LOGS)/$(1)_route$$attempt.log; \
   ECO_ROUTE_LOG=$$log $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/eco_route.tcl > $$log 2>&1 && break; \
-  status=$$?; if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -30 $$log; exit 1; fi; \
+  status=$$?; if [ $$status -ne 3 ] || [ $$attempt -eq 6 ]; then tail -30 $$log; exit 1; fi; \
   done; echo "$(1) route: done"
 
 $(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco.sum

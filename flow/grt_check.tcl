@@ -37,8 +37,7 @@ if {$hold_before < $::env(HOLD_MARGIN_PS)} {
 }
 unset_dont_touch $shift_cells
 detailed_placement
-tee -variable route_log [list global_route -end_incremental -verbose \
-  -congestion_report_file $build/reports/grt_check_congestion.rpt]
+set route_log [finish_route $build/reports/grt_check_congestion.rpt]
 lassign [overflow $route_log] total route_line
 # The incremental route left 5 edges of overflow after the 731 shift-mode hold
 # buffers of run 8; a whole global route from the current placement clears

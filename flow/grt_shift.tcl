@@ -27,22 +27,29 @@ set middle {}
 # repair on placement estimates, as the functional hold repair
 # The incremental route stopped at GRT-0183 (heap underflow) on a new net
 # after 1,930 buffers, so it is closed before the repair and the whole block
-# is routed again after it. A second round takes what the route's wires
-# left. Raising the margin for it instead took 2,195 more buffers for 8
-# endpoints a few ps short, so the margin stays and the ECO takes the residue.
+# is routed again after it.
 global_route -end_incremental
-for {set round 1} {$round <= 2} {incr round} {
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-  estimate_parasitics -placement
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+tee -variable route_log [list global_route -allow_congestion -verbose \
+  -congestion_report_file $build/reports/grt_shift_congestion.rpt]
+estimate_parasitics -global_routing
+lappend middle "after repair on placement estimates, on global-route wires:" {*}[shift_hold_figures]
+
+# the residue on global-route wires
+# Placement estimates passed 27 endpoints that the route's wires left up to
+# 17 ps short at FF (first run 9 attempt), and a second round on estimates
+# added nothing. They are few, so the incremental route is cheap here.
+if {[sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
   detailed_placement
-  tee -variable route_log [list global_route -allow_congestion -verbose \
-    -congestion_report_file $build/reports/grt_shift_congestion.rpt]
+  set route_log [finish_route $build/reports/grt_shift_congestion.rpt]
   estimate_parasitics -global_routing
-  lappend middle "round $round, on global-route wires:" {*}[shift_hold_figures]
-  if {[sta::worst_slack_cmd min] >= 0} {
-    break
-  }
+  lappend middle "after repair on global-route wires:" {*}[shift_hold_figures]
 }
 puts [join $middle \n]
 lassign [overflow $route_log] total route_line
