@@ -98,7 +98,8 @@ Bench runs are named as in ``design.json``.
      - Full-height M5 straps share the vertical current. The project's IR
        script also computes the drop fed at the strap ends and holds it to
        3%.
-     - ``scripts/ir_end_fed.py`` and ``scripts/check_share.py``
+     - ``scripts/ir_end_fed.py`` and ``scripts/check_share.py`` in the run 8
+       sign-off (2.79% on VDD and 2.75% on VSS end-fed, M7 share 33.2%)
    * - R13
      - The planned cell count is low for the function.
      - medium
@@ -149,7 +150,8 @@ Bench runs are named as in ``design.json``.
        the M7 straps to 0.64 um (run 7), which gave 2.00% at 25 mW of cell
        power but 3.02% at the 51.9 mW that sign-off measured. M7 cannot
        widen further within the 35% share, so the M5 straps went to 0.792 um
-       (run 8): 2.84% against 3.11% on the same placement at 51.9 mW
+       (run 8): 2.84% against 3.11% on the same placement at 51.9 mW, and
+       2.79% on the routed run 8 block
    * - R19
      - When the ring domain leaves reset in the middle of a frame, the stops
        take the frame's remaining bytes for a new frame, and a lane stop
@@ -159,6 +161,6 @@ Bench runs are named as in ``design.json``.
        domain leaves reset are dropped by every stop up to the next gap in
        valid; a stop takes ``in_run`` from ``in_valid`` during reset, so
        such a run never starts a frame.
-     - bench ``ring_reset`` with random power-up values, seeds 1 to 6 on the
-       RTL (failed from seeds 2 and 3 in the run 6 sign-off's gate-level
-       simulation)
+     - bench ``ring_reset``, and the gate-level simulation of the run 8
+       sign-off, which passes it at every seed of random power-up values (it
+       failed from seeds 2 and 3 in the run 6 sign-off)

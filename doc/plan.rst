@@ -43,6 +43,13 @@ corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with 5%
 on-chip variation on cells and nets and 10% on the two SRAM macros, which
 have a typical view only.
 
+Each clock has its own tree from its pin, and the memory clock pins join it.
+A memory's clock pin is fed from two tree stages above the nearest register
+leaf (``MEMORY_CLOCK_LEAD``), so the memories are clocked ahead of the
+registers. Their inputs need about 50 ps of hold and have setup to spare, and
+on run 8, with the memories on the registers' latency, their paths took 3,684
+of the 9,869 hold buffers.
+
 The ``shift`` mode drives all three clock ports from one 100 MHz tester
 clock with ``scan_en`` and ``test_mode`` at 1. The design has full scan in
 16 chains, balanced to within one flop, ordered by domain, with a lockup latch
@@ -239,8 +246,8 @@ flat netlist.
      - 6,748
      - 1,053
    * - whole block, flat synthesis
-     - 114,202
-     - 22,446
+     - 114,595
+     - 22,419
 
 The window and the back end hold most of the cells: a 48-byte stream buffer
 with a byte-granular shift, the head decode and the advance loop, and a
@@ -258,14 +265,17 @@ returns. The stack holds about 100 bits a level, so each level of
    * - ``fakeram_256x64``, 8 of 16.72 x 42.0 um
      - 5,618 um2
    * - standard cells, flops counted as ``SDFHx1``
-     - 17,822 um2
+     - 17,837 um2
    * - core at 52% utilization
-     - 49,400 um2, about 281 x 176 um at 1.6:1
+     - 49,431 um2, 282.528 x 174.960 um
 
 Utilization is the standard-cell area of the synthesized netlist with its
 flops counted as scan flops, plus the macro area, over the core area. The
-floorplan script derives the outline from the synthesized netlist, and the
-outline is fixed at RTL freeze.
+outline was derived from the synthesized netlist at 52% and 1.6:1 and fixed
+at RTL freeze. The flow's settings now hold it as a die of 286.848 x 179.280 um
+with the core at 2.16 um from each edge (``DIE_AREA``, ``CORE_AREA``). The
+floorplan script measures the utilization against that core and stops if the
+cells and macros would exceed the placement density.
 
 Floorplan
 ---------
@@ -282,10 +292,11 @@ Macro channels get soft placement blockages at their mouths, and each macro
 input has room for about five hold buffers.
 
 Lane inputs (588 pins) are on M5 along the north edge over each lane's own
-column. ``pass_in`` is on the west edge and ``pass_out`` on the east edge,
-spread over the height. The ring and ``ring_clk`` are on the east edge,
-``core_clk`` and the column output on the south edge, ``fab_clk`` on the
-north edge, each reset beside its clock, and the scan ports west and east.
+column. ``pass_in`` is on the west edge and ``pass_out`` on the east edge, at
+mid-height beside the two pass-through stages. The ring and ``ring_clk`` are
+on the east edge, ``core_clk`` and the column output on the south edge,
+``fab_clk`` on the north edge, each reset beside its clock, and the scan ports
+west and east.
 
 Power grid
 ----------
@@ -317,10 +328,10 @@ Each pitch holds one VDD and one VSS strap.
      - Tracks taken
    * - M5
      - vertical
-     - 0.600
+     - 0.792
      - 0.072
      - 5.400
-     - 26.5%
+     - 33.6%
    * - M6
      - horizontal
      - 0.288
@@ -337,10 +348,12 @@ Each pitch holds one VDD and one VSS strap.
 Almost all of the end-fed drop lies along the vertical straps, since the
 memories draw two thirds of the current and the feed is up to 90 um away. On
 the run 6 placement at 25 mW of cell power, the first grid (M5 at 0.120 um,
-M7 at 0.544 um) gave 3.15% end-fed, and the grid above gives 1.98%, which
-leaves the limit for up to about 60 mW of cell power. A wider M7 strap is
-capped by the 35% share, and M5 carries little signal wiring (8% of its
-tracks at global route), so M5 takes most of the added width.
+M7 at 0.544 um) gave 3.15% end-fed, and M5 at 0.600 um with M7 at 0.640 um
+gave 1.98%. At the 51.9 mW of cell power that sign-off later measured on the
+workload, M5 at 0.600 um gave 3.11% and M5 at 0.792 um gave 2.84% on one
+placement (run 8). A wider M7 strap is capped by the 35% share (0.672 um took
+35.9%), and M5 carries little signal wiring (8% of its tracks at global
+route), so M5 takes the added width.
 
 Technology
 ----------

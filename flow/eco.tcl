@@ -58,6 +58,20 @@ if {$mode eq "func"} {
   }
   unset_case_analysis [get_ports scan_en]
 }
+
+# slew on the test control nets
+# scan_en and test_mode are constants under both modes' case analysis, so no
+# repair after the scan stage looked at their nets, and on the routed run 9
+# block 170 SE pins were over the 0.32 ns limit at SS (worst 0.366 ns). They
+# are freed for an electrical repair here, ahead of the hold repair: after
+# it, the global routes of the split nets no longer reached their pins
+# (RSZ-0074). scan_en is free already in this round.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 if {$mode eq "shift"} {
   # nets of tight functional paths, listed by flow/eco_critical.tcl
   set channel [open $build/reports/eco_critical_nets.txt]

@@ -119,3 +119,14 @@ figure that the stage does not give.
      - 0
      - 0
      - r09_frozen_rtl_shift_hold.rst
+   * - 9
+     - c0a786c RTL, flow c2385c3, ECO of the commit that carries r10
+     - ECO, whole sign-off
+     - 133,056
+     - \-
+     - 30.9 / 97.7
+     - 0.0
+     - -7.9 (shift removal, FF)
+     - 0
+     - 0
+     - r10_closure.rst
