@@ -269,8 +269,16 @@ registers 247.8 to 323.4 ps on ``core_clk`` at SS).
 The clock slew miss is new. The step at global route that splits clock nets
 whose far pins see more than 55 ps at SS on placement estimates
 (``flow/clock_leaves.tcl``) split 13 nets in run 8 and none in run 9, whose
-stages now read the wires between two readings of the constraints. Why it
-found none is not yet examined.
+stages now read the wires between two readings of the constraints. The
+cause is that order: ``open_stage`` estimates the wires while the clocks are
+still ideal from the first reading, and the clock nets then carry no wire
+load. On run 9's clock-tree database, ``ring_out_valid_reg/CLK`` reads 9.9 ps
+of slew at SS that way and 107.6 ps with the clocks propagated before the
+estimate. The same order touched the clock-tree stage's hold repair, whose
+clock nets had no wire load either until the estimate after it; the global
+route stages time on the route's wires and are not affected. The fix is to
+propagate the clocks before the estimate, and it needs a run from the clock
+tree on.
 
 Hold buffers in the routed block: 9,326 (run 8: 10,638), by class scan link
 3,553, port 3,047, crossing 1,332, functional 780, memory 614. Cells at

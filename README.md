@@ -35,8 +35,10 @@ were written after that run, so it failed rather than stayed open on them):
   sign-off takes with one corner loaded, and the flow read +5.1 ps.
 - clocks: clock slew 71.6 ps at TT on 8 of 22,427 clock pins (limit 60 ps),
   worst `ring_out_valid_reg/CLK`. The step at global route that splits clock
-  nets with slow far pins split 13 nets in run 8 and none in run 9; the cause
-  is not yet examined.
+  nets with slow far pins split 13 nets in run 8 and none in run 9, because
+  the stages now estimate the wires while the clocks are still ideal, which
+  leaves the clock nets without wire load (9.9 ps against 107.6 ps on the
+  worst pin).
 - electrical: slew on the `scan_en` tree, 163 SE pins over 0.32 ns at SS
   (worst 0.366 ns). The ECO's repair of that net judged it on global-route
   wires, where the extracted wires give 392 ps at FF on the worst pin.
