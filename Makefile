@@ -141,7 +141,7 @@ $(FLOW_BUILD)/4_scan.odb: $(STAMPS)/scan.sum
 CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/4_scan.odb $(SDC_FILE) $(RC_TCL) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 CTS_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_CLOCK_PINS MEMORY_CLOCK_LEAD \
-  CLOCK_WIRE_LAYER CTS_BUFFER CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS
+  CLOCK_WIRE_LAYER CTS_BUFFER CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS TEST_CONTROL_FANOUT
 
 $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
@@ -164,14 +164,19 @@ $(FLOW_BUILD)/5_grt_func.odb: $(STAMPS)/grt.sum
 GRT_SHIFT_INPUTS := flow/grt_shift.tcl flow/grt_check.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl \
   $(FLOW_BUILD)/5_grt_func.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(RC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 GRT_SHIFT_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
-  ROUTING_ADJUSTMENT CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS
+  ROUTING_ADJUSTMENT CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS SHIFT_HOLD_CORNERS
 
 $(STAMPS)/grt_shift.sum: $(GRT_SHIFT_INPUTS) FORCE
 	$(call stamp,$(GRT_SHIFT_INPUTS),$(GRT_SHIFT_SETTINGS))
 
 # shift-mode hold repair, then the functional check and the gate
 $(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt_shift.sum
-	$(call run_openroad,grt_shift,5_grt_shift)
+	@mkdir -p $(LOGS); input=5_grt_func; for corner in $(SHIFT_HOLD_CORNERS); do \
+	  echo "grt_shift at $$corner: log in $(LOGS)/5_grt_shift_$$corner.log"; \
+	  SESSION_CORNERS=$$corner SHIFT_INPUT=$$input SHIFT_OUTPUT=5_grt_shift_$$corner \
+	    $(call run_openroad_line,grt_shift,5_grt_shift_$${corner}); \
+	  input=5_grt_shift_$$corner; \
+	done
 	$(call run_openroad,grt_check,5_grt_check)
 
 ROUTE_INPUTS := flow/route.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_grt.odb $(SDC_FILE) $(RC_TCL) \
@@ -188,7 +193,7 @@ ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_critical.tcl flow/lib/sta
   $(SHIFT_SDC_FILE) $(RC_TCL) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
   CLOCK_WIRE_LAYER FILL_CELLS RCX_RULES \
-  ECO_HOLD_MARGIN_PS ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_CRITICAL_PS
+  ECO_HOLD_MARGIN_PS ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_CRITICAL_PS ECO_SHIFT_CORNERS
 
 $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
@@ -214,8 +219,14 @@ $(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	ECO_MODE=func ECO_INPUT=6_route ECO_OUTPUT=6_eco_func $(call run_openroad_line,eco,6_eco_func)
 	export ECO_MODE=func ECO_OUTPUT=6_eco_func; $(call eco_route,6_eco_func)
 	ECO_INPUT=6_eco_func $(call run_openroad_line,eco_critical,6_eco_critical)
-	ECO_MODE=shift ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco $(call run_openroad_line,eco,6_eco_shift)
-	export ECO_MODE=shift ECO_OUTPUT=6_eco; $(call eco_route,6_eco_shift)
+	input=6_eco_func; for corner in $(ECO_SHIFT_CORNERS); do \
+	  output=6_eco_shift_$$corner; \
+	  export ECO_MODE=shift SESSION_CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output; \
+	  $(call run_openroad_line,eco,$${output}); \
+	  if [ -f $(FLOW_BUILD)/$${output}_unchanged ]; then echo "$$output: nothing to repair"; \
+	  else $(call eco_route,$${output}); fi; \
+	  input=$$output; \
+	done; cp $(FLOW_BUILD)/$$input.odb $@
 endif
 
 FINISH_INPUTS := flow/finish.tcl flow/lib/corners.tcl $(FLOW_BUILD)/6_eco.odb $(SDC_FILE) $(RC_TCL) $(RCX_RULES) \

@@ -147,6 +147,7 @@ repair_clock_nets
 # scan links in order of clock leaf
 source flow/scan_order.tcl
 estimate_parasitics -placement
+repair_test_control_fanout $::env(TEST_CONTROL_FANOUT)
 repair_design
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -154,7 +155,10 @@ detailed_placement
 
 # constraints with the tree
 # Port budgets count from the mean clock arrival once the tree is built, so the
-# constraints are read again, after the wires (flow/lib/stage.tcl).
+# constraints are read again, after the wires (flow/lib/stage.tcl). The clocks
+# are propagated first, or the estimate leaves the clock nets without wire
+# load, and the hold repair below would count clock arrivals without them.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

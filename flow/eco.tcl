@@ -6,12 +6,17 @@ source flow/lib/shift_figures.tcl
 # func repairs setup and hold with the functional constraints, shift repairs
 # hold with the shift constraints. This session makes the edit and leaves the
 # changed nets to flow/eco_route.tcl. The stage runs func on the routed
-# database and then shift on func's result.
+# database, with both corners, and then shift on func's result, once for each
+# corner in ECO_SHIFT_CORNERS with that corner alone (flow/lib/stage.tcl). A
+# round that changes nothing copies its input and marks it ${output}_unchanged,
+# and no route follows.
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+set round [eco_round $mode]
+file delete -force $build/${output}_unchanged
 set sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
 open_stage $build/$input.odb $sdc $build/$input.spef
 if {$mode eq "shift"} {
@@ -25,7 +30,7 @@ proc eco_figures {mode} {
   }
   return [shift_hold_figures]
 }
-set before [concat [list "$mode mode, before the ECO:"] [eco_figures $mode]]
+set before [concat [list "$round round, before the ECO:"] [eco_figures $mode]]
 puts [join $before \n]
 
 # cells and pins as routed
@@ -175,8 +180,16 @@ set added [llength $new_cells]
 puts "ECO: $added cells added, $changed nets to route again"
 global_route -end_incremental
 
-write_figures $build/reports/eco_$mode.txt [concat $before [list "$mode mode, ECO edit:" "cells added: $added" \
+write_figures $build/reports/eco_$round.txt [concat $before [list "$round round, ECO edit:" "cells added: $added" \
   "nets routed again: $changed"]]
-file delete -force $build/reports/eco_${mode}_access_nets.txt
+file delete -force $build/reports/eco_${round}_access_nets.txt
+if {$added == 0 && $changed == 0} {
+  file copy -force $build/$input.odb $build/$output.odb
+  file copy -force $build/$input.spef $build/$output.spef
+  set channel [open $build/${output}_unchanged w]
+  puts $channel "$round round: nothing to repair, $input copied"
+  close $channel
+  exit 0
+}
 write_db $build/${output}_edit.odb
 

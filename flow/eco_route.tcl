@@ -12,11 +12,12 @@ source flow/lib/stage.tcl
 set build $::env(FLOW_BUILD)
 set mode $::env(ECO_MODE)
 set output $::env(ECO_OUTPUT)
-set access_file $build/reports/eco_${mode}_access_nets.txt
-set drc_file $build/reports/eco_${mode}_drc.rpt
+set round [eco_round $mode]
+set access_file $build/reports/eco_${round}_access_nets.txt
+set drc_file $build/reports/eco_${round}_drc.rpt
 
 read_db $build/${output}_edit.odb
-read_corners
+read_session_corners
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -79,15 +80,15 @@ if {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
   exit 3
 }
 
-set antenna_nets [check_antennas -report_file $build/reports/eco_${mode}_antennas.txt]
+set antenna_nets [check_antennas -report_file $build/reports/eco_${round}_antennas.txt]
 if {$antenna_nets} {
   repair_antennas -jumper_only
   detailed_route -output_drc $drc_file -verbose 1
-  set antenna_nets [check_antennas -report_file $build/reports/eco_${mode}_antennas.txt]
+  set antenna_nets [check_antennas -report_file $build/reports/eco_${round}_antennas.txt]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose -report_file_name $build/reports/eco_${mode}_check_placement.txt
+check_placement -verbose -report_file_name $build/reports/eco_${round}_check_placement.txt
 
 set markers 0
 if {[file exists $drc_file]} {
@@ -105,7 +106,7 @@ if {$markers || $antenna_nets} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/$output.spef
-foreach corner {slow fast} {
+foreach corner [session_corners] {
   read_spef -corner $corner $build/$output.spef
 }
 set ::clock_tree_built 1
@@ -117,8 +118,8 @@ if {$mode eq "func"} {
   free_scan_enable
   set figures [shift_hold_figures]
 }
-set channel [open $build/reports/eco_$mode.txt a]
-puts $channel [join [concat [list "$mode mode, after the ECO route:" "router markers: $markers" \
+set channel [open $build/reports/eco_$round.txt a]
+puts $channel [join [concat [list "$round round, after the ECO route:" "router markers: $markers" \
   "antenna nets: $antenna_nets"] [cell_figures] $figures] \n]
 close $channel
 

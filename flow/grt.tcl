@@ -35,8 +35,14 @@ global_route -start_incremental
 # Slews read higher on extracted wires than on global-route estimates: on
 # run 6, 65 pins were over the 0.32 ns limit at sign-off, most at 0.33 to
 # 0.40 ns. Repair aims 15% inside the limit.
+# The test controls are constants under case analysis, and repair passes by a
+# constant net: the scan_en tree was last repaired at the scan stage on
+# placement estimates, and on the routed run 9 block 163 of its SE pins were
+# over the limit at SS (worst 0.366 ns). They are freed for this repair.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
 repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
 global_route -end_incremental

@@ -6,16 +6,20 @@ source flow/lib/figures.tcl
 
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
-open_stage $build/5_grt_shift.odb $::env(SDC_FILE) global_route
+open_stage $build/5_grt_shift_[lindex $::env(SHIFT_HOLD_CORNERS) end].odb $::env(SDC_FILE) global_route
 set before [concat [list "functional, after the shift-mode hold buffers:"] [timing_figures]]
 puts [join $before \n]
 
 # Hold buffers on a crossing may share a path with a functional one. Setup is
 # repaired again without removing or resizing the shift-mode buffers, so that
 # shift-mode hold stays met.
-set channel [open $build/reports/grt_shift_cells.txt]
-set shift_cells [get_cells -quiet [split [string trim [read $channel]] \n]]
-close $channel
+set names {}
+foreach corner $::env(SHIFT_HOLD_CORNERS) {
+  set channel [open $build/reports/grt_shift_cells_$corner.txt]
+  lappend names {*}[split [string trim [read $channel]] \n]
+  close $channel
+}
+set shift_cells [get_cells -quiet $names]
 set_dont_touch $shift_cells
 set_case_analysis 0 [get_ports scan_en]
 set worst [expr {[sta::worst_slack_cmd max] * 1e12}]

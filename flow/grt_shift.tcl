@@ -5,14 +5,21 @@
 # pins' removal at the synchronizers. The sign-off run on run 8 found 240 such
 # endpoints missing hold by up to 140 ps at SS. The crossings' first stages
 # have a 1 ns bound in functional operation, so their buffers cost no
-# functional slack.
+# functional slack. The stage runs once for each corner in SHIFT_HOLD_CORNERS,
+# each session with that corner alone (SESSION_CORNERS), as sign-off times
+# one corner a run (flow/lib/stage.tcl): SHIFT_INPUT names the database it
+# starts from, SHIFT_OUTPUT the one it writes.
 source flow/lib/stage.tcl
 source flow/lib/figures.tcl
 source flow/lib/shift_figures.tcl
 
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
-open_stage $build/5_grt_func.odb $::env(SHIFT_SDC_FILE) global_route
+set corner [session_corners]
+if {[llength $corner] != 1} {
+  error "shift-mode hold repair needs one corner in SESSION_CORNERS, not '$corner'"
+}
+open_stage $build/$::env(SHIFT_INPUT).odb $::env(SHIFT_SDC_FILE) global_route
 free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
 set block [ord::get_db_block]
@@ -20,7 +27,7 @@ set old_cells [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] 1
 }
-set before [concat [list "shift mode, before repair:"] [shift_hold_figures]]
+set before [concat [list "shift mode at $corner alone, before repair:"] [shift_hold_figures]]
 puts [join $before \n]
 set middle {}
 
@@ -34,7 +41,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 tee -variable route_log [list global_route -allow_congestion -verbose \
-  -congestion_report_file $build/reports/grt_shift_congestion.rpt]
+  -congestion_report_file $build/reports/grt_shift_${corner}_congestion.rpt]
 estimate_parasitics -global_routing
 lappend middle "after repair on placement estimates, on global-route wires:" {*}[shift_hold_figures]
 
@@ -47,13 +54,13 @@ if {[sta::worst_slack_cmd min] < 0} {
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
   detailed_placement
-  set route_log [finish_route $build/reports/grt_shift_congestion.rpt]
+  set route_log [finish_route $build/reports/grt_shift_${corner}_congestion.rpt]
   estimate_parasitics -global_routing
   lappend middle "after repair on global-route wires:" {*}[shift_hold_figures]
 }
 puts [join $middle \n]
 lassign [overflow $route_log] total route_line
-check_placement -verbose -report_file_name $build/reports/grt_shift_check_placement.txt
+check_placement -verbose -report_file_name $build/reports/grt_shift_${corner}_check_placement.txt
 
 # cells added here, which the functional setup repair that follows leaves alone
 set added {}
@@ -62,10 +69,10 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
   }
 }
-set channel [open $build/reports/grt_shift_cells.txt w]
+set channel [open $build/reports/grt_shift_cells_$corner.txt w]
 puts $channel [join $added \n]
 close $channel
 
 set figures [concat $before $middle [list "cells added: [llength $added]" $route_line] [cell_figures]]
-write_figures $build/reports/grt_shift.txt $figures
-write_db $build/5_grt_shift.odb
+write_figures $build/reports/grt_shift_$corner.txt $figures
+write_db $build/$::env(SHIFT_OUTPUT).odb

@@ -100,6 +100,8 @@ export CTS_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 # tree stages by which the memories are clocked ahead of the flops (flow/cts.tcl)
 export MEMORY_CLOCK_LEAD := 2
+# loads on one net of the scan_en and test_mode trees at most (flow/lib/stage.tcl)
+export TEST_CONTROL_FANOUT := 24
 # clock-pin slew at SS on placement estimates above which a clock net is split
 # (sign-off allows 60 ps at TT)
 export CLOCK_SLEW_LIMIT_PS := 55
@@ -118,12 +120,18 @@ export HOLD_MARGIN_PS := 10
 export GRT_SETUP_MARGIN_PS := 20
 # detailed routing starts only within this much of meeting setup at global route
 export GRT_SETUP_LIMIT_PS := 30
+# shift-mode hold is repaired in one session for each of these corners, each
+# with that corner alone, as sign-off times them (flow/grt_shift.tcl)
+export SHIFT_HOLD_CORNERS := slow fast
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # routed ECO
 # the margin covers the buffers' own wires, estimated until they are routed
 export ECO_HOLD_MARGIN_PS := 5
+# the shift-mode round runs once for each of these corners, each with that
+# corner alone; a round that finds nothing to repair routes nothing
+export ECO_SHIFT_CORNERS := slow fast
 # test control ports that get a buffer in the ECO stage: under case analysis,
 # port buffering and electrical repair pass them by
 export ECO_PORT_BUFFERS := test_mode

@@ -1,7 +1,7 @@
-# shift-mode hold at each corner: worst slack and endpoints below 0
+# shift-mode hold at each of the session's corners: worst slack and endpoints below 0
 proc shift_hold_figures {} {
   set lines {}
-  foreach corner {slow fast} {
+  foreach corner [session_corners] {
     set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0]
     set worst 1.0
