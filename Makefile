@@ -161,7 +161,7 @@ $(STAMPS)/grt.sum: $(GRT_INPUTS) FORCE
 $(FLOW_BUILD)/5_grt_func.odb: $(STAMPS)/grt.sum
 	$(call run_openroad,grt,5_grt)
 
-GRT_SHIFT_INPUTS := flow/grt_shift.tcl flow/grt_check.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl \
+GRT_SHIFT_INPUTS := flow/grt_shift.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl \
   $(FLOW_BUILD)/5_grt_func.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(RC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 GRT_SHIFT_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
   ROUTING_ADJUSTMENT CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS SHIFT_HOLD_CORNERS
@@ -169,14 +169,26 @@ GRT_SHIFT_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAY
 $(STAMPS)/grt_shift.sum: $(GRT_SHIFT_INPUTS) FORCE
 	$(call stamp,$(GRT_SHIFT_INPUTS),$(GRT_SHIFT_SETTINGS))
 
-# shift-mode hold repair, then the functional check and the gate
-$(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt_shift.sum
+# shift-mode hold repair, one session a corner
+GRT_SHIFT_LAST := $(FLOW_BUILD)/5_grt_shift_$(lastword $(SHIFT_HOLD_CORNERS)).odb
+$(GRT_SHIFT_LAST): $(STAMPS)/grt_shift.sum
 	@mkdir -p $(LOGS); input=5_grt_func; for corner in $(SHIFT_HOLD_CORNERS); do \
 	  echo "grt_shift at $$corner: log in $(LOGS)/5_grt_shift_$$corner.log"; \
 	  SESSION_CORNERS=$$corner SHIFT_INPUT=$$input SHIFT_OUTPUT=5_grt_shift_$$corner \
 	    $(call run_openroad_line,grt_shift,5_grt_shift_$${corner}); \
 	  input=5_grt_shift_$$corner; \
 	done
+
+# the functional check after the shift-mode buffers, and the gate to detailed routing
+GRT_CHECK_INPUTS := flow/grt_check.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(GRT_SHIFT_LAST) \
+  $(SDC_FILE) $(RC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+GRT_CHECK_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
+  ROUTING_ADJUSTMENT CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS SHIFT_HOLD_CORNERS
+
+$(STAMPS)/grt_check.sum: $(GRT_CHECK_INPUTS) FORCE
+	$(call stamp,$(GRT_CHECK_INPUTS),$(GRT_CHECK_SETTINGS))
+
+$(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt_check.sum
 	$(call run_openroad,grt_check,5_grt_check)
 
 ROUTE_INPUTS := flow/route.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_grt.odb $(SDC_FILE) $(RC_TCL) \

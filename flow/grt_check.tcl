@@ -33,13 +33,15 @@ if {$worst < $::env(GRT_SETUP_MARGIN_PS)} {
 
 # functional hold on global-route wires
 # Repair on placement estimates left 21 endpoints at FF up to 4.8 ps short on
-# the routed run 8; the few left here are repaired on the route's wires.
+# the routed run 8; the few left here are repaired on the route's wires. The
+# shift-mode buffers are free again first: hold repair only adds buffers, and
+# it stopped at RSZ-3009 on a driver whose loads were all held (run 10).
+unset_dont_touch $shift_cells
 unset_case_analysis [get_ports scan_en]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$hold_before < $::env(HOLD_MARGIN_PS)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 }
-unset_dont_touch $shift_cells
 detailed_placement
 set route_log [finish_route $build/reports/grt_check_congestion.rpt]
 lassign [overflow $route_log] total route_line
