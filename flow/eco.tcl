@@ -64,17 +64,91 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# slew on the test control nets
-# scan_en and test_mode are constants under both modes' case analysis, so no
-# repair after the scan stage looked at their nets, and on the routed run 9
-# block 170 SE pins were over the 0.32 ns limit at SS (worst 0.366 ns). They
-# are freed for an electrical repair here, ahead of the hold repair: after
-# it, the global routes of the split nets no longer reached their pins
-# (RSZ-0074). scan_en is free already in this round.
+# slow nets on the extracted wires
+# Placement and global-route estimates give a net of many loads far less
+# resistance than its routed wires: on the routed run 10 block, net11303 (96
+# loads from a BUFx10) reached 333 ps at 19 far pins against the 320 ps limit,
+# and in run 9 a scan_en net of 118 loads read 176 ps on global-route wires
+# and 392 ps extracted. repair_design here rebuilt such nets from the
+# incremental global route, which reached 1 of the 24 pins of a scan_en net
+# and stopped the round (RSZ-0074, first run 10 ECO). So each net that a
+# buffer drives and whose pins see more than ECO_SLEW_SPLIT_PS on the
+# extracted wires gets a second buffer of the same cell, fed from the same
+# net, at the centre of the loads beyond the median distance, which move to
+# it: every load keeps its number of stages. The test controls are free for
+# this in the functional round (scan_en is already).
+proc split_slow_nets {limit_ps} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit_ps} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      lappend lines [format "%s: %.1f ps, driven by %s (%s), not split" [$net getName] $worst \
+        [$driver_inst getName] [$master getName]]
+      continue
+    }
+    lassign [$driver_inst getLocation] dx dy
+    set ranked {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach entry $far {
+      set sx [expr {$sx + [lindex $entry 2]}]
+      set sy [expr {$sy + [lindex $entry 3]}]
+    }
+    set name "[$net getName]_split"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set far_net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    lappend lines [format "%s: %.1f ps at its farthest pin, %d of %d loads to %s" [$net getName] $worst \
+      [llength $far] [llength $loads] [$buffer getName]]
+  }
+  return $lines
+}
+set split_lines {}
 if {$mode eq "func"} {
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  set split_lines [split_slow_nets $::env(ECO_SLEW_SPLIT_PS)]
   set_case_analysis 0 [get_ports test_mode]
+  global_connect
+  puts "nets split: [llength $split_lines]"
+  puts [join $split_lines \n]
 }
 
 if {$mode eq "shift"} {
@@ -180,8 +254,8 @@ set added [llength $new_cells]
 puts "ECO: $added cells added, $changed nets to route again"
 global_route -end_incremental
 
-write_figures $build/reports/eco_$round.txt [concat $before [list "$round round, ECO edit:" "cells added: $added" \
-  "nets routed again: $changed"]]
+write_figures $build/reports/eco_$round.txt [concat $before [list "$round round, ECO edit:" \
+  "nets split for slew: [llength $split_lines]"] $split_lines [list "cells added: $added" "nets routed again: $changed"]]
 file delete -force $build/reports/eco_${round}_access_nets.txt
 if {$added == 0 && $changed == 0} {
   file copy -force $build/$input.odb $build/$output.odb

@@ -129,6 +129,9 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # routed ECO
 # the margin covers the buffers' own wires, estimated until they are routed
 export ECO_HOLD_MARGIN_PS := 5
+# a net whose pins see more slew than this on the extracted wires is split in
+# the functional round (flow/eco.tcl); the limit is 320 ps
+export ECO_SLEW_SPLIT_PS := 280
 # the shift-mode round runs once for each of these corners, each with that
 # corner alone; a round that finds nothing to repair routes nothing
 export ECO_SHIFT_CORNERS := slow fast
