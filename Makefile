@@ -201,14 +201,22 @@ $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 $(FLOW_BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_openroad,route,6_route)
 
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_critical.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl $(FLOW_BUILD)/6_route.odb $(SDC_FILE) \
-  $(SHIFT_SDC_FILE) $(RC_TCL) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+ECO_COMMON := flow/eco.tcl flow/eco_route.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl \
+  $(SDC_FILE) $(SHIFT_SDC_FILE) $(RC_TCL) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
-  CLOCK_WIRE_LAYER FILL_CELLS RCX_RULES \
-  ECO_HOLD_MARGIN_PS ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_CRITICAL_PS ECO_SHIFT_CORNERS ECO_SLEW_SPLIT_PS
+  CLOCK_WIRE_LAYER FILL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS
+# the functional round and the shift-mode rounds have stamps of their own, so
+# that a change to the second restarts from the first's routed database
+ECO_FUNC_INPUTS := $(ECO_COMMON) $(FLOW_BUILD)/6_route.odb
+ECO_FUNC_SETTINGS := $(ECO_SETTINGS) ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_SLEW_SPLIT_PS
+ECO_SHIFT_INPUTS := $(ECO_COMMON) flow/eco_critical.tcl $(FLOW_BUILD)/6_eco_func.odb
+ECO_SHIFT_SETTINGS := $(ECO_SETTINGS) ECO_CRITICAL_PS ECO_SHIFT_CORNERS
 
-$(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
+$(STAMPS)/eco_func.sum: $(ECO_FUNC_INPUTS) FORCE
+	$(call stamp,$(ECO_FUNC_INPUTS),$(ECO_FUNC_SETTINGS))
+
+$(STAMPS)/eco_shift.sum: $(ECO_SHIFT_INPUTS) FORCE
+	$(call stamp,$(ECO_SHIFT_INPUTS),$(ECO_SHIFT_SETTINGS))
 
 # functional round on the routed block, then the shift-mode round on its result;
 # ECO=0 takes the routed database to the finish stage unchanged
@@ -227,9 +235,11 @@ eco_route = for attempt in 1 2 3 4 5 6; do \
   status=$$?; if [ $$status -ne 3 ] || [ $$attempt -eq 6 ]; then tail -30 $$log; exit 1; fi; \
   done; echo "$(1) route: done"
 
-$(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco.sum
+$(FLOW_BUILD)/6_eco_func.odb: $(STAMPS)/eco_func.sum
 	ECO_MODE=func ECO_INPUT=6_route ECO_OUTPUT=6_eco_func $(call run_openroad_line,eco,6_eco_func)
 	export ECO_MODE=func ECO_OUTPUT=6_eco_func; $(call eco_route,6_eco_func)
+
+$(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco_shift.sum
 	ECO_INPUT=6_eco_func $(call run_openroad_line,eco_critical,6_eco_critical)
 	input=6_eco_func; for corner in $(ECO_SHIFT_CORNERS); do \
 	  output=6_eco_shift_$$corner; \
