@@ -36,9 +36,13 @@ puts [join $before \n]
 # cells and pins as routed
 set block [ord::get_db_block]
 remove_fillers
+# a cell as routed: its master and place; a resized or moved cell differs
+proc cell_key {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation]
+}
 set old_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+  dict set old_cells [$inst getName] [cell_key $inst]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -56,6 +60,23 @@ foreach net [$block getNets] {
 # repair
 # Only new and resized cells may move, so that the rest keep their wires.
 global_route -start_incremental
+# clock nets with slow far pins on the extracted wires
+# The split at global route judges clock nets on placement estimates (55 ps
+# at SS), and extracted wires read more: on the functional round's routed
+# database of run 10, ring_out_data[0]_reg/CLK read 81.9 ps at SS, where the
+# flow's SS reading on the run 9 block (74.9 ps) stood within 5% of
+# sign-off's 71.6 ps at TT. The same split (flow/clock_leaves.tcl) runs here
+# once on the extracted wires, with the margin of ECO_CLOCK_SLEW_PS, ahead of
+# the setup and hold repairs, which then see the new clock arrivals.
+set clock_lines {}
+if {$mode eq "func"} {
+  source flow/clock_leaves.tcl
+  set clock_lines [split_slow_clock_nets $::env(ECO_CLOCK_SLEW_PS)]
+  global_connect
+  puts "clock nets split or moved: [llength $clock_lines]"
+  puts [join $clock_lines \n]
+}
+
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   if {[sta::worst_slack_cmd max] < 0} {
@@ -151,6 +172,7 @@ if {$mode eq "func"} {
   puts [join $split_lines \n]
 }
 
+
 if {$mode eq "shift"} {
   # nets of tight functional paths, listed by flow/eco_critical.tcl
   set channel [open $build/reports/eco_critical_nets.txt]
@@ -201,7 +223,7 @@ if {$mode eq "func"} {
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] ne [cell_key $inst]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -235,8 +257,7 @@ foreach net [$block getNets] {
   if {!$moved} {
     foreach iterm [$net getITerms] {
       set inst_name [[$iterm getInst] getName]
-      if {![dict exists $old_cells $inst_name]
-          || [dict get $old_cells $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+      if {![dict exists $old_cells $inst_name] || [dict get $old_cells $inst_name] ne [cell_key [$iterm getInst]]} {
         set moved 1
         break
       }
@@ -255,7 +276,8 @@ puts "ECO: $added cells added, $changed nets to route again"
 global_route -end_incremental
 
 write_figures $build/reports/eco_$round.txt [concat $before [list "$round round, ECO edit:" \
-  "nets split for slew: [llength $split_lines]"] $split_lines [list "cells added: $added" "nets routed again: $changed"]]
+  "nets split for slew: [llength $split_lines]"] $split_lines [list "clock nets split or moved: [llength $clock_lines]"] \
+  $clock_lines [list "cells added: $added" "nets routed again: $changed"]]
 file delete -force $build/reports/eco_${round}_access_nets.txt
 if {$added == 0 && $changed == 0} {
   file copy -force $build/$input.odb $build/$output.odb

@@ -132,6 +132,9 @@ export ECO_HOLD_MARGIN_PS := 5
 # a net whose pins see more slew than this on the extracted wires is split in
 # the functional round (flow/eco.tcl); the limit is 320 ps
 export ECO_SLEW_SPLIT_PS := 280
+# a clock net whose far pins see more than this at SS on the extracted wires is
+# split in the functional round (sign-off allows 60 ps at TT)
+export ECO_CLOCK_SLEW_PS := 50
 # the shift-mode round runs once for each of these corners, each with that
 # corner alone; a round that finds nothing to repair routes nothing
 export ECO_SHIFT_CORNERS := slow fast
