@@ -156,8 +156,9 @@ detailed_placement
 # constraints with the tree
 # Port budgets count from the mean clock arrival once the tree is built, so the
 # constraints are read again, after the wires (flow/lib/stage.tcl). The clocks
-# are propagated first, or the estimate leaves the clock nets without wire
-# load, and the hold repair below would count clock arrivals without them.
+# are propagated before the estimate, as in the later stages' open_stage; the
+# clock-tree figures came out the same with and without this step, so it keeps
+# the stages alike rather than changing the repair here.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
