@@ -1,3 +1,48 @@
+# The driving pin of a net and its input pins.
+proc net_driver_loads {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [list $driver $loads]
+}
+
+# The worst slew at a list of instance pins.
+proc worst_pin_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The pins beyond the median distance from a driving instance, and their
+# centre: {pins x y}.
+proc far_half {driver_inst iterms} {
+  lassign [$driver_inst getLocation] dx dy
+  set ranked {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach entry $far {
+    lappend pins [lindex $entry 1]
+    set sx [expr {$sx + [lindex $entry 2]}]
+    set sy [expr {$sy + [lindex $entry 3]}]
+  }
+  return [list $pins [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]]
+}
+
 # Clock nets whose farthest pins see too much slew get a second buffer.
 # The tree builder clusters sparse sinks, such as the ring domain's output
 # flops and clock gates, into leaves that span tens of microns, and the far
@@ -14,15 +59,7 @@ proc split_slow_clock_nets {limit_ps} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
+    lassign [net_driver_loads $net] driver sinks
     if {$driver eq ""} {
       continue
     }
@@ -47,21 +84,15 @@ proc split_slow_clock_nets {limit_ps} {
     if {$input eq "NULL"} {
       continue
     }
-    set worst 0.0
-    foreach iterm $sinks {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
+    set worst [worst_pin_slew $sinks]
     if {$worst <= $limit_ps} {
       continue
     }
     lassign [$driver_inst getLocation] dx dy
-    set ranked {}
     set cx 0
     set cy 0
     foreach iterm $sinks {
       lassign [[$iterm getInst] getLocation] x y
-      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
       set cx [expr {$cx + $x}]
       set cy [expr {$cy + $y}]
     }
@@ -75,22 +106,13 @@ proc split_slow_clock_nets {limit_ps} {
         [$net getName] $worst [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]]
       continue
     }
-    set ranked [lsort -integer -index 0 $ranked]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set sx 0
-    set sy 0
-    foreach entry $far {
-      set sx [expr {$sx + [lindex $entry 2]}]
-      set sy [expr {$sy + [lindex $entry 3]}]
-    }
+    lassign [far_half $driver_inst $sinks] far fx fy
     set suffix 1
     while {[$block findNet "[$net getName]_far$suffix"] ne "NULL"} {
       incr suffix
     }
-    lassign [add_clock_buffer "[$net getName]_far$suffix" $input \
-      [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]] buffer far_net
-    foreach entry $far {
-      set iterm [lindex $entry 1]
+    lassign [add_clock_buffer "[$net getName]_far$suffix" $input $fx $fy] buffer far_net
+    foreach iterm $far {
       $iterm disconnect
       $iterm connect $far_net
     }

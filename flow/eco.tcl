@@ -97,7 +97,8 @@ if {$mode eq "func"} {
 # extracted wires gets a second buffer of the same cell, fed from the same
 # net, at the centre of the loads beyond the median distance, which move to
 # it: every load keeps its number of stages. The test controls are free for
-# this in the functional round (scan_en is already).
+# this in the functional round (scan_en is already). The net helpers come
+# from flow/clock_leaves.tcl, sourced above in the same round.
 proc split_slow_nets {limit_ps} {
   set block [ord::get_db_block]
   set lines {}
@@ -105,23 +106,11 @@ proc split_slow_nets {limit_ps} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    lassign [net_driver_loads $net] driver loads
     if {$driver eq "" || [llength $loads] < 4} {
       continue
     }
-    set worst 0.0
-    foreach iterm $loads {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
+    set worst [worst_pin_slew $loads]
     if {$worst <= $limit_ps} {
       continue
     }
@@ -132,28 +121,15 @@ proc split_slow_nets {limit_ps} {
         [$driver_inst getName] [$master getName]]
       continue
     }
-    lassign [$driver_inst getLocation] dx dy
-    set ranked {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
-    }
-    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
-    set sx 0
-    set sy 0
-    foreach entry $far {
-      set sx [expr {$sx + [lindex $entry 2]}]
-      set sy [expr {$sy + [lindex $entry 3]}]
-    }
+    lassign [far_half $driver_inst $loads] far fx fy
     set name "[$net getName]_split"
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set far_net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
     [$buffer findITerm Y] connect $far_net
-    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setLocation $fx $fy
     $buffer setPlacementStatus PLACED
-    foreach entry $far {
-      set iterm [lindex $entry 1]
+    foreach iterm $far {
       $iterm disconnect
       $iterm connect $far_net
     }
