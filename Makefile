@@ -210,7 +210,20 @@ ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAY
 ECO_FUNC_INPUTS := $(ECO_COMMON) flow/clock_leaves.tcl $(FLOW_BUILD)/6_route.odb
 ECO_FUNC_SETTINGS := $(ECO_SETTINGS) ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_SLEW_SPLIT_PS ECO_CLOCK_SLEW_PS \
   CTS_BUFFER CTS_ROOT_BUFFER CLOCK_BUFFER_REACH_UM
-ECO_SHIFT_INPUTS := $(ECO_COMMON) flow/eco_critical.tcl $(FLOW_BUILD)/6_eco_func.odb
+# The shift-mode rounds read the sequential libraries with the clock gates'
+# CLK to GCLK arcs free of the condition that blocks them under scan_en = 1
+# (flow/tech/shift_liberty.py), so that the registers behind the gates count
+# in the port budgets' reference as they do at sign-off.
+SHIFT_LIB_DIR := $(FLOW_BUILD)/lib/shift
+shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+SHIFT_SLOW_LIBS := $(call shift_libs,$(SLOW_LIBS))
+SHIFT_FAST_LIBS := $(call shift_libs,$(FAST_LIBS))
+$(SHIFT_LIB_DIR)/%.lib: $(PLATFORM_LIB)/%.lib flow/tech/shift_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/tech/shift_liberty.py $< $@
+
+ECO_SHIFT_INPUTS := $(ECO_COMMON) flow/eco_critical.tcl flow/tech/shift_liberty.py $(FLOW_BUILD)/6_eco_func.odb \
+  $(filter $(SHIFT_LIB_DIR)/%,$(SHIFT_SLOW_LIBS) $(SHIFT_FAST_LIBS))
 ECO_SHIFT_SETTINGS := $(ECO_SETTINGS) ECO_CRITICAL_PS ECO_SHIFT_CORNERS
 
 $(STAMPS)/eco_func.sum: $(ECO_FUNC_INPUTS) FORCE
@@ -244,7 +257,8 @@ $(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco_shift.sum
 	ECO_INPUT=6_eco_func $(call run_openroad_line,eco_critical,6_eco_critical)
 	input=6_eco_func; for corner in $(ECO_SHIFT_CORNERS); do \
 	  output=6_eco_shift_$$corner; \
-	  export ECO_MODE=shift SESSION_CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output; \
+	  export ECO_MODE=shift SESSION_CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    SLOW_LIBS="$(SHIFT_SLOW_LIBS)" FAST_LIBS="$(SHIFT_FAST_LIBS)"; \
 	  $(call run_openroad_line,eco,$${output}); \
 	  if [ -f $(FLOW_BUILD)/$${output}_unchanged ]; then echo "$$output: nothing to repair"; \
 	  else $(call eco_route,$${output}); fi; \

@@ -52,6 +52,9 @@ step floorplan_negative python3 tests/check_floorplan/break_floorplan.py "$place
 # abstract check on doctored abstracts of the placed database
 step abstract_negative python3 tests/checks/break_abstract.py "$placed"
 
+# shift-mode copy of the sequential libraries
+step shift_liberty python3 tests/checks/shift_liberty_cases.py
+
 # GDS layer check on its own bad inputs
 step gds_layers_negative python3 tests/checks/break_gds_layers.py
 
