@@ -16,8 +16,8 @@ Views
 -----
 
 ``make`` builds every view from a clean checkout under ``build/flow/``. The
-views handed off are those of release 1.0 (tag ``v1.0``), built by run 9 from
-the flow of commit c2385c3 with the ECO stage of the release commit.
+views handed off are those of release 1.0 (tag ``v1.0``), built by run 10
+from the flow of commit 172c5c5, which the whole sign-off passed.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +97,9 @@ Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
 die from its edge. Neighbouring pins are at least 0.096 um apart, centre to
 centre, which is two routing tracks of M4 or M5. Positions are given from the
 die's south-west corner, as x on the north and south edges and as y on the
-west and east edges. The table is read from the abstract of the routed run 9
-block, whose pins and straps are the same as run 8's.
+west and east edges. The table is read from the abstract of the routed run 10
+block, whose pins and straps are the same as runs 8 and 9's (the abstract is
+unchanged from run 9's, line for line).
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +213,7 @@ and the chip feeds each strap at its north and south ends.
 The static IR drop from the block's own M7 pins to its cells is given below
 for both ways of feeding the straps. Sign-off feeds the pins along their whole
 length. ``scripts/ir_end_fed.py`` feeds them only at the straps' ends, which is
-how the chip connects. The figures are run 9's, at TT (0.70 V) on the
+how the chip connects. The figures are run 10's, at TT (0.70 V) on the
 workload.
 
 .. list-table::
@@ -222,11 +223,11 @@ workload.
      - ``VDD``
      - ``VSS``
    * - fed along the M7 pins (sign-off)
-     - 1.64% (11.5 mV)
-     - 0.90% (6.3 mV)
+     - 1.66% (11.6 mV)
+     - 0.81% (5.6 mV)
    * - fed only at the M7 straps' north and south ends (``scripts/ir_end_fed.py``)
-     - 2.79% (19.56 mV)
-     - 2.77% (19.41 mV)
+     - 2.80% (19.57 mV)
+     - 2.77% (19.42 mV)
 
 The chip's own drop from its supply to the block's pins adds to the block's
 figure. The specification's limit of 3% per rail applies to that sum, so the
@@ -270,7 +271,7 @@ than the registers. ``ring_clk`` clocks no memory.
 
 The insertion delays below run from the clock pin to the register and memory
 clock pins. They come from ``scripts/clock_insertion.tcl``
-(``make clock-insertion``) on the final database with the extracted wires and
+(``make clock-insertion``) on the final run 10 database with the extracted wires and
 without derates, so that they add to the chip's tree as plain delays. The
 skew is the spread over every sink of the clock.
 
@@ -288,58 +289,58 @@ skew is the spread over every sink of the clock.
      - Skew
    * - ``core_clk``
      - SS
-     - 247.8
-     - 286.8
-     - 323.4
-     - 232.9
-     - 239.9
-     - 248.4
-     - 90.5
+     - 248.6
+     - 288.7
+     - 326.7
+     - 235.3
+     - 241.9
+     - 248.2
+     - 91.4
    * - ``core_clk``
      - FF
-     - 161.6
-     - 188.5
-     - 225.8
-     - 157.5
-     - 164.0
-     - 171.1
-     - 68.4
+     - 162.4
+     - 190.0
+     - 228.7
+     - 159.5
+     - 165.6
+     - 170.8
+     - 69.1
    * - ``fab_clk``
      - SS
-     - 175.7
-     - 217.9
-     - 250.8
-     - 152.5
-     - 166.1
-     - 181.7
-     - 98.3
+     - 174.9
+     - 218.8
+     - 249.5
+     - 154.2
+     - 168.0
+     - 183.1
+     - 95.4
    * - ``fab_clk``
      - FF
-     - 109.6
-     - 146.5
-     - 183.5
-     - 105.9
-     - 116.8
-     - 130.6
-     - 77.5
+     - 107.6
+     - 146.7
+     - 182.3
+     - 107.2
+     - 118.3
+     - 131.7
+     - 75.0
    * - ``ring_clk``
      - SS
-     - 262.0
-     - 277.2
-     - 297.6
+     - 275.9
+     - 290.7
+     - 326.0
      - \-
      - \-
      - \-
-     - 35.6
+     - 50.1
    * - ``ring_clk``
      - FF
-     - 172.6
-     - 185.5
-     - 202.3
+     - 178.2
+     - 194.8
+     - 219.6
      - \-
      - \-
      - \-
-     - 29.7
+     - 41.5
 
 Port budgets
 ------------
@@ -429,7 +430,7 @@ The block has 16 scan chains, from ``scan_in[k]`` on the west edge to
 the next has a lockup latch at that point. The chains are rebuilt on every run
 and listed by the clock tree stage in ``reports/scan_chains_cts.txt``, with
 each element's position, domain and kind. Their lengths and polarity must be
-taken from the list of the run that the views come from. On run 9 they were:
+taken from the list of the run that the views come from. On run 10 they were:
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +461,7 @@ taken from the list of the run that the views come from. On run 9 they were:
      - ``fab_clk``, then ``ring_clk``
      - inverted
 
-Run 9 has 22,419 scan flops and 2 lockup latches in all.
+Run 10 has 22,419 scan flops and 2 lockup latches in all.
 
 In test, ``test_mode`` is held high throughout. It makes each synchronized
 reset follow its own pin and has no other effect. ``scan_en`` is high to

@@ -130,3 +130,14 @@ figure that the stage does not give.
      - 0
      - 0
      - r10_closure.rst
+   * - 10
+     - c0a786c RTL, flow 172c5c5
+     - ECO, whole sign-off (SIGNOFF PASS)
+     - 134,130
+     - 20,073
+     - 9.9 / 84.6
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - r11_run10.rst
