@@ -262,6 +262,10 @@ Hold buffers on the final database (``scripts/hold_buffers.py``): 9,352 in
 all, of which 3,565 on scan links, 1,316 on crossings, 3,051 on ports, 618 at
 memory inputs and 802 on functional paths.
 
+``signoff run signoff/docdec.toml --release -j 12`` on the same build, in a
+folder of its own, gave ``SIGNOFF PASS docdec: 30 passed`` (not applicable:
+frozen, antenna, levels, faults), its record check among the passes.
+
 Own checks
 ----------
 
