@@ -138,10 +138,11 @@ $(STAMPS)/scan.sum: $(SCAN_INPUTS) FORCE
 $(FLOW_BUILD)/4_scan.odb: $(STAMPS)/scan.sum
 	$(call run_openroad,scan,4_scan)
 
-CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/4_scan.odb $(SDC_FILE) $(RC_TCL) \
+CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/4_scan.odb $(SDC_FILE) $(RC_TCL) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 CTS_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER MACRO_CLOCK_PINS MEMORY_CLOCK_LEAD \
-  CLOCK_WIRE_LAYER CTS_BUFFER CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS TEST_CONTROL_FANOUT
+  CLOCK_WIRE_LAYER CTS_BUFFER CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS TEST_CONTROL_FANOUT \
+  CLOCK_BALANCE_CORNER CLOCK_BALANCE_PS SCAN_ORDER_CORNER SCAN_ORDER_WINDOW_PS
 
 $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
@@ -161,8 +162,22 @@ $(STAMPS)/grt.sum: $(GRT_INPUTS) FORCE
 $(FLOW_BUILD)/5_grt_func.odb: $(STAMPS)/grt.sum
 	$(call run_openroad,grt,5_grt)
 
+# The shift-mode sessions read the sequential libraries with the clock gates'
+# CLK to GCLK arcs free of the condition that blocks them under scan_en = 1
+# (flow/tech/shift_liberty.py), so that the registers behind the gates count
+# in the port budgets' reference as they do at sign-off.
+SHIFT_LIB_DIR := $(FLOW_BUILD)/lib/shift
+shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+SHIFT_SLOW_LIBS := $(call shift_libs,$(SLOW_LIBS))
+SHIFT_FAST_LIBS := $(call shift_libs,$(FAST_LIBS))
+SHIFT_LIB_COPIES := $(filter $(SHIFT_LIB_DIR)/%,$(SHIFT_SLOW_LIBS) $(SHIFT_FAST_LIBS))
+$(SHIFT_LIB_DIR)/%.lib: $(PLATFORM_LIB)/%.lib flow/tech/shift_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/tech/shift_liberty.py $< $@
+
 GRT_SHIFT_INPUTS := flow/grt_shift.tcl flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/figures.tcl flow/lib/shift_figures.tcl \
-  $(FLOW_BUILD)/5_grt_func.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(RC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+  flow/tech/shift_liberty.py $(FLOW_BUILD)/5_grt_func.odb $(SDC_FILE) $(SHIFT_SDC_FILE) $(RC_TCL) $(SLOW_LIBS) $(FAST_LIBS) \
+  $(SHIFT_LIB_COPIES) $(MACRO_LIBS)
 GRT_SHIFT_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
   ROUTING_ADJUSTMENT CLOCK_WIRE_LAYER GRT_SETUP_MARGIN_PS GRT_SETUP_LIMIT_PS HOLD_MARGIN_PS SHIFT_HOLD_CORNERS
 
@@ -175,6 +190,7 @@ $(GRT_SHIFT_LAST): $(STAMPS)/grt_shift.sum
 	@mkdir -p $(LOGS); input=5_grt_func; for corner in $(SHIFT_HOLD_CORNERS); do \
 	  echo "grt_shift at $$corner: log in $(LOGS)/5_grt_shift_$$corner.log"; \
 	  SESSION_CORNERS=$$corner SHIFT_INPUT=$$input SHIFT_OUTPUT=5_grt_shift_$$corner \
+	    SLOW_LIBS="$(SHIFT_SLOW_LIBS)" FAST_LIBS="$(SHIFT_FAST_LIBS)" \
 	    $(call run_openroad_line,grt_shift,5_grt_shift_$${corner}); \
 	  input=5_grt_shift_$$corner; \
 	done
@@ -210,20 +226,8 @@ ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAY
 ECO_FUNC_INPUTS := $(ECO_COMMON) flow/clock_leaves.tcl $(FLOW_BUILD)/6_route.odb
 ECO_FUNC_SETTINGS := $(ECO_SETTINGS) ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_SLEW_SPLIT_PS ECO_CLOCK_SLEW_PS \
   CTS_BUFFER CTS_ROOT_BUFFER CLOCK_BUFFER_REACH_UM
-# The shift-mode rounds read the sequential libraries with the clock gates'
-# CLK to GCLK arcs free of the condition that blocks them under scan_en = 1
-# (flow/tech/shift_liberty.py), so that the registers behind the gates count
-# in the port budgets' reference as they do at sign-off.
-SHIFT_LIB_DIR := $(FLOW_BUILD)/lib/shift
-shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
-SHIFT_SLOW_LIBS := $(call shift_libs,$(SLOW_LIBS))
-SHIFT_FAST_LIBS := $(call shift_libs,$(FAST_LIBS))
-$(SHIFT_LIB_DIR)/%.lib: $(PLATFORM_LIB)/%.lib flow/tech/shift_liberty.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/tech/shift_liberty.py $< $@
-
 ECO_SHIFT_INPUTS := $(ECO_COMMON) flow/eco_critical.tcl flow/tech/shift_liberty.py $(FLOW_BUILD)/6_eco_func.odb \
-  $(filter $(SHIFT_LIB_DIR)/%,$(SHIFT_SLOW_LIBS) $(SHIFT_FAST_LIBS))
+  $(SHIFT_LIB_COPIES)
 ECO_SHIFT_SETTINGS := $(ECO_SETTINGS) ECO_CRITICAL_PS ECO_SHIFT_CORNERS
 
 $(STAMPS)/eco_func.sum: $(ECO_FUNC_INPUTS) FORCE

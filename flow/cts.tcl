@@ -1,5 +1,7 @@
 source flow/lib/stage.tcl
 source flow/lib/figures.tcl
+source flow/clock_leaves.tcl
+source flow/clock_balance.tcl
 
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
@@ -92,17 +94,6 @@ foreach entry $memory_pins {
 # the buffer is fed from MEMORY_CLOCK_LEAD levels above the nearest leaf
 # buffer, which clocks the memory that many tree stages early.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
-proc tree_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {$master in [list $::env(CTS_BUFFER) $::env(CTS_ROOT_BUFFER)]} {
-        return [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-  }
-  return ""
-}
 foreach entry $memory_pins {
   lassign $entry iterm root
   set box [$iterm getBBox]
@@ -144,7 +135,18 @@ foreach entry $memory_pins {
 global_connect
 repair_clock_nets
 
-# scan links in order of clock leaf
+# clock roots balanced for shift mode
+set_propagated_clock [all_clocks]
+set balance_lines [balance_clock_roots $::env(CLOCK_BALANCE_CORNER)]
+
+# port registers about the mean arrival
+lappend balance_lines "port registers:" {*}[port_register_spread]
+set channel [open $build/reports/cts_balance.txt w]
+puts $channel [join $balance_lines \n]
+close $channel
+puts [join $balance_lines \n]
+
+# scan links in order of clock arrival
 source flow/scan_order.tcl
 estimate_parasitics -placement
 repair_test_control_fanout $::env(TEST_CONTROL_FANOUT)

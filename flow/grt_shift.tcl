@@ -7,8 +7,10 @@
 # have a 1 ns bound in functional operation, so their buffers cost no
 # functional slack. The stage runs once for each corner in SHIFT_HOLD_CORNERS,
 # each session with that corner alone (SESSION_CORNERS), as sign-off times
-# one corner a run (flow/lib/stage.tcl): SHIFT_INPUT names the database it
-# starts from, SHIFT_OUTPUT the one it writes.
+# one corner a run (flow/lib/stage.tcl), and with the shift-mode copies of the
+# sequential libraries (Makefile), so that the port budgets' reference is
+# sign-off's. SHIFT_INPUT names the database it starts from, SHIFT_OUTPUT the
+# one it writes.
 source flow/lib/stage.tcl
 source flow/lib/figures.tcl
 source flow/lib/shift_figures.tcl

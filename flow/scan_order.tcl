@@ -1,9 +1,13 @@
 # Scan chains are stitched by location before the clock trees exist, so that
-# most links join flops on different leaves of the tree and every such link
-# needs hold buffers. Once the trees are built, the flops between the two ends
-# of each piece are put in order of their clock leaf net, so that a link
-# crosses from one leaf to another only where a leaf's flops run out. The first
-# and last flop of each piece keep their places, because the last must not be a
+# most links join flops on different leaves of the tree, and a link into a
+# later leaf needs hold buffers for the difference. Once the trees are built,
+# the flops between the two ends of each piece are put in groups by clock
+# leaf, and the groups in order of falling clock arrival at the fast corner,
+# where the links' hold binds. Of the groups within SCAN_ORDER_WINDOW_PS of the
+# latest one left, the nearest comes next, so that a link runs into a later
+# leaf by that much at most. Run 10 ordered the groups by distance alone, and
+# its 2,900 links between leaves took 3,565 hold buffers. The first and last
+# flop of each piece keep their places, because the last must not be a
 # synchronizer's first stage and its output feeds a lockup latch or a port.
 
 set chain_file $build/reports/scan_chains.txt
@@ -36,17 +40,37 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# links between leaves, counted along the chain through SI
-proc leaf_changes {pieces} {
+# arrival at each flop's clock pin
+estimate_parasitics -placement
+set flop_arrival {}
+dict for {clock pins} [register_arrivals] {
+  dict for {pin corners} $pins {
+    dict set flop_arrival [string range $pin 0 end-4] [dict get $corners $::env(SCAN_ORDER_CORNER)]
+  }
+}
+proc arrival_of {inst} {
+  dict get $::flop_arrival [timer_name $inst]
+}
+
+# links between leaves, links into a later leaf, and wire length, along the
+# chains through SI
+proc link_figures {pieces} {
   set changes 0
+  set later 0
+  set length 0
   foreach piece $pieces {
     foreach a [lrange $piece 0 end-1] b [lrange $piece 1 end] {
       if {[leaf_of $a] ne [leaf_of $b]} {
         incr changes
+        if {[arrival_of $b] > [arrival_of $a] + $::env(SCAN_ORDER_WINDOW_PS)} {
+          incr later
+        }
       }
+      incr length [distance $a $b]
     }
   }
-  return $changes
+  format "%d links between leaves, %d of them into a leaf clocked more than %s ps later, %.0f um of links" \
+    $changes $later $::env(SCAN_ORDER_WINDOW_PS) [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 set pieces {}
@@ -63,9 +87,9 @@ dict for {chain list} $elements {
   }
   lappend pieces [list $chain $piece]
 }
-set before [leaf_changes [lmap entry $pieces {lindex $entry 1}]]
+set before [link_figures [lmap entry $pieces {lindex $entry 1}]]
 
-# new order: groups by leaf, the next group the nearest to where the chain stands
+# new order: groups by leaf, latest first, the nearest of those in the window next
 set reordered {}
 set old_nets {}
 foreach entry $pieces {
@@ -80,11 +104,18 @@ foreach entry $pieces {
   foreach inst [lrange $piece 1 end-1] {
     dict lappend groups [leaf_of $inst] $inst
   }
+  set group_arrival [dict map {leaf members} $groups {
+    expr {[tcl::mathop::+ {*}[lmap inst $members {arrival_of $inst}]] / [llength $members]}
+  }]
   set order [list $first]
   set here $first
   while {[dict size $groups]} {
+    set latest [tcl::mathfunc::max {*}[lmap leaf [dict keys $groups] {dict get $group_arrival $leaf}]]
     set best ""
     dict for {leaf members} $groups {
+      if {[dict get $group_arrival $leaf] < $latest - $::env(SCAN_ORDER_WINDOW_PS)} {
+        continue
+      }
       foreach inst $members {
         set gap [distance $here $inst]
         if {$best eq "" || $gap < $best_gap || ($gap == $best_gap && $leaf eq [leaf_of $here])} {
@@ -126,9 +157,13 @@ foreach entry $pieces {
   }
   lappend reordered [list $chain $order]
 }
-set after [leaf_changes [lmap entry $reordered {lindex $entry 1}]]
+set after [link_figures [lmap entry $reordered {lindex $entry 1}]]
 
 # buffers that only served an old link
+# The new links change the nets that the estimate has seen, and the resizer
+# stops with EST-0104 unless they are estimated again first.
+estimate_parasitics -placement
+
 # remove_buffers keeps the netlist's hierarchy whole, where destroying the
 # instances left module pins behind that crashed the resizer.
 set removed 0
@@ -184,4 +219,6 @@ dict for {chain list} $elements {
 set channel [open $ordered_file w]
 puts $channel [join $lines \n]
 close $channel
-puts "scan links between clock leaves: $before before ordering, $after after, $removed link buffers removed"
+puts "scan links before ordering: $before"
+puts "scan links after ordering: $after"
+puts "link buffers removed: $removed"

@@ -100,6 +100,15 @@ export CTS_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 # tree stages by which the memories are clocked ahead of the flops (flow/cts.tcl)
 export MEMORY_CLOCK_LEAD := 2
+# corner at which the clock roots are balanced: hold on the shift-mode paths
+# between the domains binds at FF
+export CLOCK_BALANCE_CORNER := fast
+# a clock whose mean arrival lies more than this below the latest clock's gets
+# buffers at its root, for the shift-mode paths between the domains
+export CLOCK_BALANCE_PS := 5
+# scan links may run into a leaf clocked later by this much at most
+export SCAN_ORDER_CORNER := fast
+export SCAN_ORDER_WINDOW_PS := 3
 # loads on one net of the scan_en and test_mode trees at most (flow/lib/stage.tcl)
 export TEST_CONTROL_FANOUT := 24
 # clock-pin slew at SS on placement estimates above which a clock net is split
