@@ -43,7 +43,17 @@ if {$hold_before < $::env(HOLD_MARGIN_PS)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 }
 detailed_placement
-set route_log [finish_route $build/reports/grt_check_congestion.rpt]
+# On run 11 the incremental route stopped at GRT-0183 (heap underflow) on a
+# hold buffer's two-pin net, and the whole route after it at GRT-0171 (invalid
+# index) in FastRoute's overflow iterations. The block is then routed once
+# more with the layer adjustment 0.05 lower.
+if {[catch {finish_route $build/reports/grt_check_congestion.rpt} route_log]} {
+  puts "whole route: $route_log; routed again with the adjustment 0.05 lower"
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    [expr {$::env(ROUTING_ADJUSTMENT) - 0.05}]
+  tee -variable route_log [list global_route -allow_congestion -verbose \
+    -congestion_report_file $build/reports/grt_check_congestion.rpt]
+}
 lassign [overflow $route_log] total route_line
 # The incremental route left 5 edges of overflow after the 731 shift-mode hold
 # buffers of run 8; a whole global route from the current placement clears
