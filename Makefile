@@ -204,8 +204,14 @@ GRT_CHECK_SETTINGS := SDC_FILE DONT_USE VT_REPAIR MIN_ROUTING_LAYER MIN_CLOCK_LA
 $(STAMPS)/grt_check.sum: $(GRT_CHECK_INPUTS) FORCE
 	$(call stamp,$(GRT_CHECK_INPUTS),$(GRT_CHECK_SETTINGS))
 
+# status 3: the repaired placement is routed as a whole in a new session
 $(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt_check.sum
-	$(call run_openroad,grt_check,5_grt_check)
+	@mkdir -p $(LOGS); echo "grt_check: log in $(LOGS)/5_grt_check.log"; start=$$SECONDS; \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/grt_check.tcl > $(LOGS)/5_grt_check.log 2>&1; \
+	status=$$?; if [ $$status -eq 3 ]; then echo "grt_check: whole route, log in $(LOGS)/5_grt_check_resume.log"; \
+	  GRT_CHECK_RESUME=1 $(call run_openroad_line,grt_check,5_grt_check_resume); \
+	elif [ $$status -ne 0 ]; then tail -30 $(LOGS)/5_grt_check.log; exit 1; fi; \
+	echo "grt_check: $$((SECONDS - start)) s"
 
 ROUTE_INPUTS := flow/route.tcl flow/lib/corners.tcl flow/lib/figures.tcl $(FLOW_BUILD)/5_grt.odb $(SDC_FILE) $(RC_TCL) \
   $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
