@@ -207,8 +207,8 @@ $(STAMPS)/grt_check.sum: $(GRT_CHECK_INPUTS) FORCE
 # status 3: the repaired placement is routed as a whole in a new session
 $(FLOW_BUILD)/5_grt.odb: $(STAMPS)/grt_check.sum
 	@mkdir -p $(LOGS); echo "grt_check: log in $(LOGS)/5_grt_check.log"; start=$$SECONDS; \
-	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/grt_check.tcl > $(LOGS)/5_grt_check.log 2>&1; \
-	status=$$?; if [ $$status -eq 3 ]; then echo "grt_check: whole route, log in $(LOGS)/5_grt_check_resume.log"; \
+	status=0; $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/grt_check.tcl > $(LOGS)/5_grt_check.log 2>&1 \
+	  || status=$$?; if [ $$status -eq 3 ]; then echo "grt_check: whole route, log in $(LOGS)/5_grt_check_resume.log"; \
 	  GRT_CHECK_RESUME=1 $(call run_openroad_line,grt_check,5_grt_check_resume); \
 	elif [ $$status -ne 0 ]; then tail -30 $(LOGS)/5_grt_check.log; exit 1; fi; \
 	echo "grt_check: $$((SECONDS - start)) s"
