@@ -174,7 +174,7 @@ report_clock_skew -hold -scenes fast
 unset_dont_use [get_lib_cells *_ASAP7_75t_$::env(VT_REPAIR)]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_hold $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_check_placement.txt
 estimate_parasitics -placement

@@ -161,7 +161,7 @@ if {$mode eq "shift"} {
   set_dont_touch $protected
   puts "nets of tight functional paths left alone: [llength $protected]"
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+repair_hold $::env(ECO_HOLD_MARGIN_PS)
 if {$mode eq "shift"} {
   unset_dont_touch $protected
 }

@@ -56,7 +56,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_hold $::env(HOLD_MARGIN_PS)
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -verbose \
   -congestion_report_file $build/reports/grt_congestion_repair.rpt]

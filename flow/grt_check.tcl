@@ -54,7 +54,7 @@ if {$resume} {
   unset_case_analysis [get_ports scan_en]
   set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
   if {$hold_before < $::env(HOLD_MARGIN_PS)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+    repair_hold $::env(HOLD_MARGIN_PS)
   }
   detailed_placement
   if {[catch {tee -variable route_log [list global_route -end_incremental -verbose \

@@ -40,7 +40,7 @@ set middle {}
 global_route -end_incremental
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_hold $::env(HOLD_MARGIN_PS)
 detailed_placement
 tee -variable route_log [list global_route -allow_congestion -verbose \
   -congestion_report_file $build/reports/grt_shift_${corner}_congestion.rpt]
@@ -54,7 +54,7 @@ lappend middle "after repair on placement estimates, on global-route wires:" {*}
 if {[sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  repair_hold $::env(HOLD_MARGIN_PS)
   detailed_placement
   set route_log [finish_route $build/reports/grt_shift_${corner}_congestion.rpt]
   estimate_parasitics -global_routing

@@ -3,11 +3,13 @@
 # later leaf needs hold buffers for the difference. Once the trees are built,
 # the flops between the two ends of each piece are put in groups by clock
 # leaf, and the groups in order of falling clock arrival at the fast corner,
-# where the links' hold binds. Of the groups within SCAN_ORDER_WINDOW_PS of the
-# latest one left, the nearest comes next, so that a link runs into a later
-# leaf by that much at most. Run 10 ordered the groups by distance alone, and
-# its 2,900 links between leaves took 3,565 hold buffers. The first and last
-# flop of each piece keep their places, because the last must not be a
+# where the links' hold binds. Of the groups within SCAN_ORDER_WINDOW_PS of
+# the latest one left, the one that shares the lowest clock net with the
+# current leaf comes next, and of those the nearest, because a link between
+# leaves of equal arrival needs hold delay for the OCV derates on the clock
+# paths that they don't share. Run 10 ordered the groups by distance alone,
+# and its 2,900 links between leaves took 3,565 hold buffers. The first and
+# last flop of each piece keep their places, because the last must not be a
 # synchronizer's first stage and its output feeds a lockup latch or a port.
 
 set chain_file $build/reports/scan_chains.txt
@@ -48,6 +50,33 @@ dict for {clock pins} [register_arrivals] {
     dict set flop_arrival [string range $pin 0 end-4] [dict get $corners $::env(SCAN_ORDER_CORNER)]
   }
 }
+# the clock nets above a leaf, root first
+proc ancestry {leaf} {
+  if {[dict exists $::ancestry $leaf]} {
+    return [dict get $::ancestry $leaf]
+  }
+  set nets [list $leaf]
+  set net [[ord::get_db_block] findNet $leaf]
+  while {[set net [tree_input $net]] ne "" && $net ne "NULL"} {
+    set nets [linsert $nets 0 [$net getName]]
+  }
+  dict set ::ancestry $leaf $nets
+  return $nets
+}
+set ancestry {}
+
+# depth of the lowest clock net that two leaves share
+proc shared_depth {a b} {
+  set depth 0
+  foreach x [ancestry $a] y [ancestry $b] {
+    if {$x ne $y} {
+      break
+    }
+    incr depth
+  }
+  return $depth
+}
+
 proc arrival_of {inst} {
   dict get $::flop_arrival [timer_name $inst]
 }
@@ -89,6 +118,62 @@ dict for {chain list} $elements {
 }
 set before [link_figures [lmap entry $pieces {lindex $entry 1}]]
 
+# whole leaves to each piece
+# Pieces cut from strips of flops split most leaves between two or three of
+# them, and run 11 still had 2,905 links between leaves after ordering; a
+# link between two leaves of equal arrival needs about 10 ps at FF for the
+# OCV derates on the clock paths that the two leaves don't share, and 1,606
+# of them took a hold buffer. The middle flops of all pieces of a domain are
+# pooled, their leaves put in order of their centre from west to east, and
+# cut again to the pieces' own lengths, pieces also from west to east, so
+# that a piece holds whole leaves but at its two cuts. The ends of each piece
+# stay.
+proc centre_x {insts} {
+  set sum 0
+  foreach inst $insts {
+    incr sum [lindex [$inst getLocation] 0]
+  }
+  expr {double($sum) / [llength $insts]}
+}
+set pools {}
+dict for {chain list} $elements {
+  foreach element $list {
+    lassign $element position domain kind inst
+    if {$kind eq "flop"} {
+      dict set domain_of [$inst getName] $domain
+    }
+  }
+}
+set index 0
+foreach entry $pieces {
+  set piece [lindex $entry 1]
+  if {[llength $piece] >= 4} {
+    dict lappend pools [dict get $domain_of [[lindex $piece 0] getName]] $index
+  }
+  incr index
+}
+dict for {domain indices} $pools {
+  set leaves {}
+  foreach index $indices {
+    foreach inst [lrange [lindex $pieces $index 1] 1 end-1] {
+      dict lappend leaves [leaf_of $inst] $inst
+    }
+  }
+  set flops {}
+  foreach entry [lsort -real -index 0 [lmap {leaf members} $leaves {list [centre_x $members] $members}]] {
+    lappend flops {*}[lindex $entry 1]
+  }
+  set ranked [lsort -real -index 0 [lmap index $indices {list [centre_x [lindex $pieces $index 1]] $index}]]
+  foreach entry $ranked {
+    set index [lindex $entry 1]
+    lassign [lindex $pieces $index] chain piece
+    set size [expr {[llength $piece] - 2}]
+    set middle [lrange $flops 0 [expr {$size - 1}]]
+    set flops [lrange $flops $size end]
+    lset pieces $index [list $chain [concat [list [lindex $piece 0]] $middle [list [lindex $piece end]]]]
+  }
+}
+
 # new order: groups by leaf, latest first, the nearest of those in the window next
 set reordered {}
 set old_nets {}
@@ -112,15 +197,18 @@ foreach entry $pieces {
   while {[dict size $groups]} {
     set latest [tcl::mathfunc::max {*}[lmap leaf [dict keys $groups] {dict get $group_arrival $leaf}]]
     set best ""
+    set here_leaf [leaf_of $here]
     dict for {leaf members} $groups {
       if {[dict get $group_arrival $leaf] < $latest - $::env(SCAN_ORDER_WINDOW_PS)} {
         continue
       }
+      set depth [expr {$leaf eq $here_leaf ? 1000 : [shared_depth $leaf $here_leaf]}]
       foreach inst $members {
         set gap [distance $here $inst]
-        if {$best eq "" || $gap < $best_gap || ($gap == $best_gap && $leaf eq [leaf_of $here])} {
+        if {$best eq "" || $depth > $best_depth || ($depth == $best_depth && $gap < $best_gap)} {
           set best $leaf
           set best_gap $gap
+          set best_depth $depth
         }
       }
     }

@@ -108,7 +108,7 @@ export CLOCK_BALANCE_CORNER := fast
 export CLOCK_BALANCE_PS := 5
 # scan links may run into a leaf clocked later by this much at most
 export SCAN_ORDER_CORNER := fast
-export SCAN_ORDER_WINDOW_PS := 3
+export SCAN_ORDER_WINDOW_PS := 6
 # loads on one net of the scan_en and test_mode trees at most (flow/lib/stage.tcl)
 export TEST_CONTROL_FANOUT := 24
 # clock-pin slew at SS on placement estimates above which a clock net is split
@@ -122,6 +122,8 @@ export CLOCK_BUFFER_REACH_UM := 20
 # limit (22,051 buffers, -53 ps left; pilot of run 8). The residue after
 # routing goes to the ECO stage, which reads the extracted wires.
 export HOLD_MARGIN_PS := 10
+# buffers that hold repair may use beside the platform's (flow/lib/stage.tcl)
+export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # global and detailed route
 # the margin covers the step from global-route estimates to extracted wires

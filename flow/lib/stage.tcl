@@ -82,6 +82,17 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Hold repair with the kit's hold buffers (HOLD_CELLS) freed. The platform
+# bars every *xp* cell to ease congestion, which leaves BUFx2 as the buffer of
+# most delay (11 ps at FF), and a lane input took five of them in run 11's
+# tree stage; HB4xp67 gives 29 ps in 1.4 times BUFx2's area.
+proc repair_hold {margin} {
+  set cells [get_lib_cells [lmap cell $::env(HOLD_CELLS) {string cat */ $cell}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
 # a clock buffer of the tree's cell at a point, fed from a net, driving a new net
 proc add_clock_buffer {name input x y} {
   set block [ord::get_db_block]
