@@ -141,3 +141,25 @@ figure that the stage does not give.
      - 0
      - 0
      - r11_run10.rst
+   * - 11
+     - c0a786c RTL, flow 4f302d9
+     - global-route check (detailed route to 0 router violations, database lost before the ECO)
+     - 132,439
+     - 19,961
+     - 18.0 / 90.2
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - r12_run11.rst
+   * - 12
+     - c0a786c RTL, flow a05d4c2
+     - global-route check
+     - 127,730
+     - 19,694
+     - 20.5 / 93.9
+     - 0.0
+     - +10.0 (FF)
+     - 0
+     - \-
+     - r13_run12.rst

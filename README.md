@@ -20,33 +20,47 @@ east edges, and the routing dimmed behind them.
 
 ## Status
 
-The block is signed off. The RTL is frozen at commit c0a786c. Run 10 took it
-from synthesis through the ECO to GDS with the flow of commit 172c5c5, and
+Release 1.0 (tag `v1.0`) is signed off and is what the chip integrates. The
+RTL is frozen at commit c0a786c. Run 10 took it from synthesis through the
+ECO to GDS with the flow of commit 172c5c5, and
 `make signoff NUM_THREADS=8 SIGNOFF_ARGS="--record -j 12"` gave
 `SIGNOFF PASS docdec: 29 passed` (not applicable: frozen, antenna, levels,
 faults, record) with no pending row, and every project check passed. The
-record is `runs/r11_run10.rst`.
+record is `runs/r11_run10.rst`. A clean clone of commit e897229, with nothing
+beside it, was rebuilt once with `make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 12"`
+in under five hours: `SIGNOFF PASS docdec: 29 passed`, every project check
+passed, and every figure of the table below came out the same. Release 1.0 is
+built again by
 
-Run 10 closed the three misses of run 9, each at its cause:
+    git checkout v1.0
+    make signoff NUM_THREADS=8
 
-- shift-mode removal at FF (run 9: -7.9 ps on the `core_clk` reset
-  synchronizer; run 10: +9.4 ps, worst on `fab_rst_n`). The flow chose the
-  port budgets' reference register without the registers behind clock gates,
-  because the kit's clock-gate arcs carry a condition that shift mode's
-  `scan_en` = 1 blocks in OpenSTA, while sign-off times through them. The
-  ECO's shift rounds now read a copy of the sequential libraries without that
-  condition (`flow/tech/shift_liberty.py`), one corner a session.
-- clock slew (run 9: 71.6 ps at TT on 8 pins; run 10: 43.15 ps, none over
-  60 ps). The clocks are propagated before the wire estimate, so clock nets
-  with slow far pins are split at global route, and once more on the
-  extracted wires in the ECO.
-- slew on the `scan_en` tree (run 9: 163 pins over 0.32 ns at SS; run 10:
-  none, worst pin 0.279 ns). The test-control trees are split at 24 loads a
-  net after the clock tree, and slow nets are split on the extracted wires in
-  the ECO.
+Release 1.1 takes hold buffers, cells and power away from the same RTL,
+outline, pins, macro places and grid, and is under way. Its targets are at
+most 4,000 hold buffers on the final database, at most 129,000 routed cells,
+less power at the workload than 1.0's 153.86 mW, and no margin given away.
+The flow on `main` now differs from 1.0's at the clock tree and at global
+route (`runs/r12_run11.rst`, `runs/r13_run12.rst`):
 
-Nothing is open. The estimates that rest on the memories' typical-only view
-are named below.
+- the `fab_clk` root is delayed to the other clocks' mean arrival, for the
+  shift-mode paths between the domains;
+- each scan piece takes whole clock leaves, in order of falling arrival,
+  and of the leaves in the window the one that shares the lowest clock net
+  comes next;
+- hold repair may use the kit's HB1xp67 to HB4xp67;
+- the shift-mode hold repair at global route reads the shift-mode copies of
+  the sequential libraries, and the global-route check routes a placement
+  whose incremental route stopped as a whole in a new session.
+
+Hold buffers by class (`scripts/hold_buffers.py`):
+
+| Database | All | Scan link | Crossing | Port | Memory | Functional | Cells |
+|---|---|---|---|---|---|---|---|
+| Release 1.0, final (run 10) | 9,352 | 3,565 | 1,316 | 3,051 | 618 | 802 | 134,130 |
+| Run 11, global-route check | 7,503 | 2,047 | 1,077 | 2,970 | 623 | 786 | 132,439 |
+| Run 12, global-route check | 2,919 | 458 | 503 | 1,048 | 296 | 614 | 127,730 |
+
+Run 12 is not yet routed and signed off, so release 1.1 is not made.
 
 ## Targets and results
 
@@ -98,6 +112,23 @@ sign-off's rebuilt check. The block is signed off (SIGNOFF PASS, run 10), and
 `signoff run signoff/docdec.toml --release` on the same build gave
 `SIGNOFF PASS docdec: 30 passed` (the release bars, the record check among
 them, with nothing open; not applicable: frozen, antenna, levels, faults).
+
+## Unmet and open
+
+The mutant check passes (26 of 30 and 14 of 20 caught are needed), and the
+run of the release 1.0 rebuild left three survivors that no test catches:
+
+| Mutant | Place | Why no test catches it |
+|---|---|---|
+| 9 | `rtl/flush_handshake.sv:59`, lane 1's `flushing` stuck at 0 | The flag only gates FIFO writes. With it stuck, a beat taken in the cycle before a core-requested flush is written to FIFO address 0 (and a last beat to document-end entry 0) while both write pointers are held at zero, and the first beat and document end after the flush overwrite them before the read side can see them, so no output changes. The `core_reset` run meets this case four times. |
+| 17 | `rtl/clock_gate.sv:8`, `fab_clk` inverted at the gate of lane 2's document-end entry 1 | The entry then captures on the falling edge, half a cycle early. Its data and enable come only from `fab_clk` registers, so it captures the same value, and the core side reads it only after its pointer has crossed the domains several cycles later. |
+| 105 | `rtl/record_queue.sv:305`, `sequence_next[25]` stuck at 0 | The fault shows first in the end record of document 2^25 after a flush, and no register presets the number. The fastest legal stream of one-beat documents closes about 0.62 documents a core cycle, so a run would need about 54 million core cycles (about 16 minutes of simulation), against 40 s for all runs together. |
+
+For 9 and 17, a copy of the testbench that hashes every output at every clock
+edge gave the same hashes with and without the mutant in the `core_reset`,
+`fab_reset` and `stalls` runs, at several core clock periods and with
+irregular `fab_clk` phases, and caught two other mutants. The copy is not
+committed.
 
 ## Layout of the repository
 
