@@ -69,3 +69,55 @@ By stage
                    fast: worst -18.5 ps, 217 endpoints below 0, 594 cells (run 11: 1,148)
    check and gate  127,730 cells, 56.2%, 0 overflow, 1,157,053 um of global wire,
                    setup +8.9 ps before its repair, +20.5 ps after, hold +10.0 ps, 325 s
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   detailed route  3,480 s at 8 threads, 0 router markers, 0 antenna nets, 127,730 cells
+                   setup +16.6 ps at SS (global-route check: +20.5 ps), hold +1.2 ps at FF
+
+Run 10 lost 26 ps of setup at SS between the global-route check (+20.4 ps)
+and detailed routing (-5.7 ps), and its ECO repaired setup. Run 12 lost
+3.9 ps. A probe read the core_clk endpoints within 60 ps of failing at SS on
+both of run 12's databases, with global-route wires on ``5_grt.odb`` and the
+route's extracted SPEF on ``6_route.odb``, one corner a session. On the 98
+endpoints in both lists the slack moved by +13.1 ps on average (from -30.2 to
++34.2 ps), the data arrival by -36.6 ps and the required time by -23.5 ps:
+the extracted clock tree is faster than its estimate on M5, and unevenly, so
+the change at an endpoint follows the skew between its two clock paths more
+than its data path. The worst paths of both lists:
+
+.. code-block:: text
+
+   endpoint                                        routed   required  arrival  | global route  required  arrival
+   u_lane3.u_decoder.u_window.head_end[4]_reg/D     +16.6   1553.3    1536.8   |  +21.1        1570.7    1549.6
+   record_data[670]_reg/D                           +22.2   1446.7    1424.4   |  +50.1        1472.8    1422.7
+   u_lane3.u_decoder.u_queue.u_output_gate.u_cell/ENA +24.0 1350.5    1326.5   |  +31.7        1369.6    1337.9
+   u_lane0.u_decoder.u_window.head_end[3]_reg/D     +45.4   1552.8    1507.3   |  +20.5        1581.7    1561.2
+
+``record_data[670]`` lost 28 ps with its data arrival unchanged: its capture
+clock came out 26 ps earlier than estimated, more than its launch clock. Run
+10's larger loss was of the same kind on other paths; a margin at global
+route covers it only on average, so the routed ECO keeps its setup repair.
+
+ECO
+---
+
+.. code-block:: text
+
+   func round      3 slow nets and 3 clock nets split, 37 cells, 80 nets routed again;
+                   three route attempts (DRT-1231 on u_lane3...window.slot_data[65]_reg/SE,
+                   then on two SE pins in lane 2's queue, then 0 markers)
+                   setup +16.1 ps at SS, hold -2.0 ps at FF (ring_clk) after its route
+   shift, slow     nothing to repair
+   shift, fast     -3.4 ps on 2 endpoints, 8 cells, 16 nets routed again
+
+The functional round repaired no setup: the routed block met the 20 ps
+margin less the 3.9 ps that routing took. Its clock-net splits moved the
+``ring_clk`` arrivals, and its route left 2.0 ps of hold open at FF, which
+the shift-mode round at FF, whose constraints time the same paths with
+``scan_en`` free, repaired. The route attempts are as run 10's: new cells
+still take a scan flop's SE access in the dense queue rows, although every
+new cell has a site of padding on each side. That stays open.

@@ -154,12 +154,12 @@ figure that the stage does not give.
      - r12_run11.rst
    * - 12
      - c0a786c RTL, flow a05d4c2
-     - global-route check
+     - ECO functional round (routed 0 markers; global-route check figures)
      - 127,730
      - 19,694
      - 20.5 / 93.9
      - 0.0
      - +10.0 (FF)
      - 0
-     - \-
+     - 0
      - r13_run12.rst

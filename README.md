@@ -60,7 +60,10 @@ Hold buffers by class (`scripts/hold_buffers.py`):
 | Run 11, global-route check | 7,503 | 2,047 | 1,077 | 2,970 | 623 | 786 | 132,439 |
 | Run 12, global-route check | 2,919 | 458 | 503 | 1,048 | 296 | 614 | 127,730 |
 
-Run 12 is not yet routed and signed off, so release 1.1 is not made.
+Run 12 routed to 0 router markers with setup +16.6 ps at SS (4 ps below its
+global-route check; run 10 lost 26 ps there), and its functional ECO repaired
+no setup. Its sign-off has not run at this commit, so release 1.1 is not
+made, and release 1.0 stays the signed-off block.
 
 ## Targets and results
 
@@ -169,5 +172,5 @@ floorplan and scan target check, and the negative tests of the project's own
 checks (abstract, floorplan, GDS layers, four-state reset), and the test of
 the shift-mode library copy (`flow/tech/shift_liberty.py`). `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On a clean checkout of
-commit 172c5c5 at 3 threads, beside the run 10 sign-off, `.ci/run` passed 12
-of 12 steps in 1,600 s.
+commit 52e3276 at 3 threads, beside run 12's detailed routing, `.ci/run`
+passed 12 of 12 steps, whose times add to 1,624 s.
