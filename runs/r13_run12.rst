@@ -121,3 +121,42 @@ the shift-mode round at FF, whose constraints time the same paths with
 ``scan_en`` free, repaired. The route attempts are as run 10's: new cells
 still take a scan flop's SE access in the dense queue rows, although every
 new cell has a site of padding on each side. That stays open.
+
+Finish and sign-off
+-------------------
+
+On the final database (``6_final.odb``) ``scripts/hold_buffers.py`` counts
+2,958 hold buffers: 459 on scan links, 505 on crossings, 1,052 on ports, 317
+at memory inputs and 625 on functional paths (release 1.0: 9,352). The routed
+block has 127,775 cells or fewer (127,767 after the functional round and 8
+from the shift round; release 1.0: 134,130).
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS="--record -j 12"`` ran on this
+build after ``make release-views``. Every check that had finished when this
+record was written passed but one:
+
+.. code-block:: text
+
+   PASS  bench, design, coverage, mutants (survivor 105 in the control draw), gatesim, crossings,
+         equiv, structure, placement, grid, power, drc (89,459 stock-rule markers), lvs,
+         electrical, parasitics, slack (45 of 45), corners, rtl, macros, ir, exceptions,
+         constrained, sdc, rebuilt, lock, size
+   FAIL  clocks       20 of 22 items passed
+         fail slew/func/TT: 68.499 ps (at most 60), ring_out_data[0]_reg/CLK; 1 of 22427 pins over
+         fail slew/shift/TT: 68.499 ps (at most 60), ring_out_data[0]_reg/CLK; 1 of 22427 pins over
+
+.. code-block:: text
+
+   func   SS   setup +16.1 ps (core_clk, runs/r13_worst_paths.txt)
+   func   FF   hold +5.0 ps (first path of hold.rpt)
+   shift  FF   hold +7.2 ps (first path of hold.rpt)
+   ir     VDD 11.5 mV (1.64%), VSS 5.55 mV (0.79%), fed along the M7 pins
+
+The clock slew miss is the ECO's own: its functional round split
+``clknet_4_14_0_ring_clk_regs_far1`` at 62.1 ps and put its two far pins on
+one new buffer at their centre, but the two pins lie on opposite sides of the
+old buffer (``ring_out_data[0]_reg`` at 281.8, 143.9 um and
+``ring_data[24]_reg`` at 219.9, 40.0 um), so the new buffer at 250.9, 91.3 um
+drives 100 um of wire each way. The far half of a net's pins should be split
+by direction, not by distance alone. The routing check, the power figure and
+the project's own checks had not finished when this record was written.

@@ -154,12 +154,12 @@ figure that the stage does not give.
      - r12_run11.rst
    * - 12
      - c0a786c RTL, flow a05d4c2
-     - ECO functional round (routed 0 markers; global-route check figures)
-     - 127,730
-     - 19,694
-     - 20.5 / 93.9
+     - whole sign-off (FAIL: clock slew 68.5 ps at TT on one pin)
+     - 127,775
+     - 19,694 (global-route check)
+     - 16.1 / 93.7
      - 0.0
-     - +10.0 (FF)
+     - +5.0 (FF)
      - 0
      - 0
      - r13_run12.rst
