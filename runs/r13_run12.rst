@@ -128,29 +128,38 @@ Finish and sign-off
 On the final database (``6_final.odb``) ``scripts/hold_buffers.py`` counts
 2,958 hold buffers: 459 on scan links, 505 on crossings, 1,052 on ports, 317
 at memory inputs and 625 on functional paths (release 1.0: 9,352). The routed
-block has 127,775 cells or fewer (127,767 after the functional round and 8
-from the shift round; release 1.0: 134,130).
+block has 127,775 cells (release 1.0: 134,130).
 
 ``make signoff NUM_THREADS=8 SIGNOFF_ARGS="--record -j 12"`` ran on this
-build after ``make release-views``. Every check that had finished when this
-record was written passed but one:
+build after ``make release-views``:
 
 .. code-block:: text
 
-   PASS  bench, design, coverage, mutants (survivor 105 in the control draw), gatesim, crossings,
-         equiv, structure, placement, grid, power, drc (89,459 stock-rule markers), lvs,
-         electrical, parasitics, slack (45 of 45), corners, rtl, macros, ir, exceptions,
-         constrained, sdc, rebuilt, lock, size
+   SIGNOFF FAIL docdec (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
    FAIL  clocks       20 of 22 items passed
          fail slew/func/TT: 68.499 ps (at most 60), ring_out_data[0]_reg/CLK; 1 of 22427 pins over
          fail slew/shift/TT: 68.499 ps (at most 60), ring_out_data[0]_reg/CLK; 1 of 22427 pins over
+   PASS  slack 45 of 45, electrical, drc (89,459 stock-rule markers), lvs, routing 7 of 7, rtl, gatesim,
+         mutants (survivor 105 in the control draw), power, ir, and the rest
 
 .. code-block:: text
 
-   func   SS   setup +16.1 ps (core_clk, runs/r13_worst_paths.txt)
-   func   FF   hold +5.0 ps (first path of hold.rpt)
-   shift  FF   hold +7.2 ps (first path of hold.rpt)
-   ir     VDD 11.5 mV (1.64%), VSS 5.55 mV (0.79%), fed along the M7 pins
+   figure                              release 1.0 (run 10)   run 12
+   setup, func, SS (worst)             +9.9 ps                +16.1 ps (core_clk)
+   hold, worst, FF                     +5.0 ps                +5.0 ps
+   hold, shift, FF (first hold path)   +5.0 ps                +7.2 ps
+   power at the workload, TT           153.86 mW              153.31 mW
+   standard cells of it                51.55 mW               51.00 mW
+   IR fed along the M7 pins, VDD/VSS   1.66% / 0.81%          1.64% / 0.79%
+   IR fed at the strap ends, VDD/VSS   2.80% / 2.77%          2.78% / 2.76% (scripts/ir_end_fed.py)
+   routed cells                        134,130                127,775
+   cell area                           20,073 um2             19,700 um2
+   wire                                906,042 um             906,730 um
+   SLVT share                          0.3%                   0.3% (378 cells)
+
+Every project check passed (scan shift through the 16 chains, four-state
+reset, shares, GDS layers, abstract, end-fed IR, floorplan, layer use).
+``runs/signoff.csv`` holds this run's figures.
 
 The clock slew miss is the ECO's own: its functional round split
 ``clknet_4_14_0_ring_clk_regs_far1`` at 62.1 ps and put its two far pins on
@@ -158,5 +167,4 @@ one new buffer at their centre, but the two pins lie on opposite sides of the
 old buffer (``ring_out_data[0]_reg`` at 281.8, 143.9 um and
 ``ring_data[24]_reg`` at 219.9, 40.0 um), so the new buffer at 250.9, 91.3 um
 drives 100 um of wire each way. The far half of a net's pins should be split
-by direction, not by distance alone. The routing check, the power figure and
-the project's own checks had not finished when this record was written.
+by direction, not by distance alone.

@@ -156,7 +156,7 @@ figure that the stage does not give.
      - c0a786c RTL, flow a05d4c2
      - whole sign-off (FAIL: clock slew 68.5 ps at TT on one pin)
      - 127,775
-     - 19,694 (global-route check)
+     - 19,700
      - 16.1 / 93.7
      - 0.0
      - +5.0 (FF)

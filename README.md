@@ -63,13 +63,16 @@ Hold buffers by class (`scripts/hold_buffers.py`):
 Run 12 routed to 0 router markers with setup +16.6 ps at SS (4 ps below its
 global-route check; run 10 lost 26 ps there), and its functional ECO repaired
 no setup. Its final database has 2,958 hold buffers (scan link 459, crossing
-505, port 1,052, memory 317, functional 625) and at most 127,775 cells. Its
-sign-off failed on one clock pin: `ring_out_data[0]_reg/CLK` reads 68.5 ps of
-slew at TT (at most 60), because the ECO's clock-net split put two far pins
-on opposite sides of the old buffer onto one new buffer. Every other check
-that had finished passed (the routing check and the project's own checks had
-not). So release 1.1 is not made, `release/` still holds release 1.0's views,
-and release 1.0 stays the signed-off block.
+505, port 1,052, memory 317, functional 625) and 127,775 cells, and the
+workload takes 153.31 mW at TT (51.00 mW in the standard cells; release 1.0:
+153.86 and 51.55 mW), with 2.78% (VDD) and 2.76% (VSS) of drop fed at the
+strap ends. Its sign-off, `make signoff NUM_THREADS=8 SIGNOFF_ARGS="--record -j 12"`,
+gave `SIGNOFF FAIL docdec (not signed off): 28 passed; failed: clocks`:
+`ring_out_data[0]_reg/CLK` reads 68.5 ps of slew at TT (at most 60), because
+the ECO's clock-net split put two far pins on opposite sides of the old
+buffer onto one new buffer. Every project check passed. So release 1.1 is
+not made, `release/` still holds release 1.0's views, and release 1.0 stays
+the signed-off block; `runs/signoff.csv` holds run 12's figures.
 
 ## Targets and results
 
