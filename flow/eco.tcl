@@ -222,7 +222,66 @@ foreach inst [$block getInsts] {
   }
 }
 
+# kept wires that end inside a pin on a tile edge of the first route pass
+# With wires in the block, detailed_route rebuilds a kept net's pin in each
+# tile that holds one of its wire ends, with only the access points inside
+# that tile. Its first pass cuts the die into tiles of 7 gcells from the grid
+# origin, so a wire end with no extension on such an edge inside a pin, with
+# the pin's access points all on the other side, stops the route with
+# DRT-1231: the three SE pins of the run 12 functional round, on nets that the
+# ECO had not touched. Such nets are routed again from their guides.
+proc tile_edge_nets {block} {
+  set grid [$block getGCellGrid]
+  lassign [$grid getGridPatternX 0] x0 - x_step
+  lassign [$grid getGridPatternY 0] y0 - y_step
+  set x_tile [expr {7 * $x_step}]
+  set y_tile [expr {7 * $y_step}]
+  set decoder [odb::dbWireDecoder]
+  set names {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set ends {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op <= $odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y ext
+        if {$ext == 0 && (($x - $x0) % $x_tile == 0 || ($y - $y0) % $y_tile == 0)} {
+          lappend ends $layer $x $y
+        }
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+      }
+    }
+    if {![llength $ends]} {
+      continue
+    }
+    set hit 0
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry pin_layer rect
+        foreach {layer x y} $ends {
+          if {$layer eq $pin_layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+              && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+            set hit 1
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # wires of every net whose pins changed or whose cells moved
+set edge_nets [tile_edge_nets $block]
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -240,20 +299,23 @@ foreach net [$block getNets] {
     }
   }
   if {$moved} {
+    incr changed
+  }
+  if {$moved || $name in $edge_nets} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed
   }
 }
 set added [llength $new_cells]
-puts "ECO: $added cells added, $changed nets to route again"
+puts "ECO: $added cells added, $changed nets to route again, and [llength $edge_nets] with a wire end on a tile edge in a pin: [join $edge_nets]"
 global_route -end_incremental
 
 write_figures $build/reports/eco_$round.txt [concat $before [list "$round round, ECO edit:" \
   "nets split for slew: [llength $split_lines]"] $split_lines [list "clock nets split or moved: [llength $clock_lines]"] \
-  $clock_lines [list "cells added: $added" "nets routed again: $changed"]]
+  $clock_lines [list "cells added: $added" "nets routed again: $changed" \
+  "nets with a wire end on a tile edge in a pin, routed again: [llength $edge_nets]"]]
 file delete -force $build/reports/eco_${round}_access_nets.txt
 if {$added == 0 && $changed == 0} {
   file copy -force $build/$input.odb $build/$output.odb
