@@ -230,7 +230,7 @@ ECO_SETTINGS := SDC_FILE SHIFT_SDC_FILE DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_LAY
 # the functional round and the shift-mode rounds have stamps of their own, so
 # that a change to the second restarts from the first's routed database
 ECO_FUNC_INPUTS := $(ECO_COMMON) flow/clock_leaves.tcl $(FLOW_BUILD)/6_route.odb
-ECO_FUNC_SETTINGS := $(ECO_SETTINGS) ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_SLEW_SPLIT_PS ECO_CLOCK_SLEW_PS \
+ECO_FUNC_SETTINGS := $(ECO_SETTINGS) ECO_SETUP_MARGIN_PS ECO_PORT_BUFFERS PORT_BUFFER_CELL ECO_SLEW_SPLIT_PS ECO_CLOCK_SLEW_PS \
   CTS_BUFFER CTS_ROOT_BUFFER CLOCK_BUFFER_REACH_UM
 ECO_SHIFT_INPUTS := $(ECO_COMMON) flow/eco_critical.tcl flow/tech/shift_liberty.py $(FLOW_BUILD)/6_eco_func.odb \
   $(SHIFT_LIB_COPIES)

@@ -77,10 +77,13 @@ if {$mode eq "func"} {
   puts [join $clock_lines \n]
 }
 
+# Setup is repaired to a margin on the extracted wires, because detailed
+# routing moves clock arrivals unevenly (run 13: +20.7 ps at the global-route
+# check, -7.1 ps routed) and the release holds the setup figure of release 1.0.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0
+  if {[sta::worst_slack_cmd max] < 1e-12 * $::env(ECO_SETUP_MARGIN_PS)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
   }
   unset_case_analysis [get_ports scan_en]
 }

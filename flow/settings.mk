@@ -140,6 +140,8 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # routed ECO
 # the margin covers the buffers' own wires, estimated until they are routed
 export ECO_HOLD_MARGIN_PS := 5
+# release 1.0 signed off at +9.9 ps of setup at SS
+export ECO_SETUP_MARGIN_PS := 12
 # a net whose pins see more slew than this on the extracted wires is split in
 # the functional round (flow/eco.tcl); the limit is 320 ps
 export ECO_SLEW_SPLIT_PS := 280
