@@ -16,8 +16,9 @@ Views
 -----
 
 ``make`` builds every view from a clean checkout under ``build/flow/``. The
-views handed off are those of release 1.0 (tag ``v1.0``), built by run 10
-from the flow of commit 172c5c5, which the whole sign-off passed.
+views handed off are those of release 1.1 (tag ``v1.1``), built by run 13
+from the flow of commit e357ca1, which the whole sign-off passed. Changes from release 1.0 are listed at the
+end of these notes.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +98,9 @@ Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
 die from its edge. Neighbouring pins are at least 0.096 um apart, centre to
 centre, which is two routing tracks of M4 or M5. Positions are given from the
 die's south-west corner, as x on the north and south edges and as y on the
-west and east edges. The table is read from the abstract of the routed run 10
-block, whose pins and straps are the same as runs 8 and 9's (the abstract is
-unchanged from run 9's, line for line).
+west and east edges. The table is read from the abstract of the routed run 13
+block, whose pins and straps are the same as runs 8 to 12's (the abstract is
+unchanged from release 1.0's, byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +214,7 @@ and the chip feeds each strap at its north and south ends.
 The static IR drop from the block's own M7 pins to its cells is given below
 for both ways of feeding the straps. Sign-off feeds the pins along their whole
 length. ``scripts/ir_end_fed.py`` feeds them only at the straps' ends, which is
-how the chip connects. The figures are run 10's, at TT (0.70 V) on the
+how the chip connects. The figures are run 13's, at TT (0.70 V) on the
 workload.
 
 .. list-table::
@@ -223,11 +224,11 @@ workload.
      - ``VDD``
      - ``VSS``
    * - fed along the M7 pins (sign-off)
-     - 1.66% (11.6 mV)
-     - 0.81% (5.6 mV)
+     - 1.63% (11.4 mV)
+     - 0.79% (5.6 mV)
    * - fed only at the M7 straps' north and south ends (``scripts/ir_end_fed.py``)
-     - 2.80% (19.57 mV)
-     - 2.77% (19.42 mV)
+     - 2.78% (19.48 mV)
+     - 2.76% (19.31 mV)
 
 The chip's own drop from its supply to the block's pins adds to the block's
 figure. The specification's limit of 3% per rail applies to that sum, so the
@@ -271,8 +272,8 @@ than the registers. ``ring_clk`` clocks no memory.
 
 The insertion delays below run from the clock pin to the register and memory
 clock pins. They come from ``scripts/clock_insertion.tcl``
-(``make clock-insertion``) on the final run 10 database with the extracted wires and
-without derates, so that they add to the chip's tree as plain delays. The
+(``make clock-insertion``) on the final run 13 database with the extracted
+wires and without derates, so that they add to the chip's tree as plain delays. The
 skew is the spread over every sink of the clock.
 
 .. list-table:: Insertion delay (ps)
@@ -289,58 +290,58 @@ skew is the spread over every sink of the clock.
      - Skew
    * - ``core_clk``
      - SS
-     - 248.6
-     - 288.7
-     - 326.7
-     - 235.3
-     - 241.9
-     - 248.2
-     - 91.4
+     - 253.4
+     - 291.8
+     - 330.2
+     - 236.0
+     - 243.0
+     - 247.4
+     - 94.2
    * - ``core_clk``
      - FF
-     - 162.4
-     - 190.0
-     - 228.7
-     - 159.5
      - 165.6
-     - 170.8
-     - 69.1
+     - 192.1
+     - 233.9
+     - 159.4
+     - 166.1
+     - 169.9
+     - 74.5
    * - ``fab_clk``
      - SS
-     - 174.9
-     - 218.8
-     - 249.5
-     - 154.2
-     - 168.0
-     - 183.1
-     - 95.4
+     - 256.2
+     - 289.3
+     - 319.3
+     - 220.3
+     - 235.3
+     - 253.3
+     - 99.1
    * - ``fab_clk``
      - FF
-     - 107.6
-     - 146.7
-     - 182.3
-     - 107.2
-     - 118.3
-     - 131.7
-     - 75.0
+     - 160.9
+     - 188.5
+     - 223.3
+     - 145.1
+     - 156.9
+     - 172.8
+     - 78.2
    * - ``ring_clk``
      - SS
-     - 275.9
-     - 290.7
-     - 326.0
+     - 272.9
+     - 285.3
+     - 327.3
      - \-
      - \-
      - \-
-     - 50.1
+     - 54.4
    * - ``ring_clk``
      - FF
-     - 178.2
-     - 194.8
-     - 219.6
+     - 176.4
+     - 192.8
+     - 227.6
      - \-
      - \-
      - \-
-     - 41.5
+     - 51.2
 
 Port budgets
 ------------
@@ -430,7 +431,7 @@ The block has 16 scan chains, from ``scan_in[k]`` on the west edge to
 the next has a lockup latch at that point. The chains are rebuilt on every run
 and listed by the clock tree stage in ``reports/scan_chains_cts.txt``, with
 each element's position, domain and kind. Their lengths and polarity must be
-taken from the list of the run that the views come from. On run 10 they were:
+taken from the list of the run that the views come from. On run 13 they were:
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +462,7 @@ taken from the list of the run that the views come from. On run 10 they were:
      - ``fab_clk``, then ``ring_clk``
      - inverted
 
-Run 10 has 22,419 scan flops and 2 lockup latches in all.
+Run 13 has 22,419 scan flops and 2 lockup latches in all.
 
 In test, ``test_mode`` is held high throughout. It makes each synchronized
 reset follow its own pin and has no other effect. ``scan_en`` is high to
@@ -517,3 +518,25 @@ The shift-mode constraints time the shift only, with ``scan_en`` high.
 Capture cycles (``scan_en`` low with ``test_mode`` high) have no constraints
 of their own. Their data paths are the functional ones, which the functional
 mode times at the functional clock rates.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 has the same RTL, outline, pins, macro places and power grid as
+release 1.0. Its abstract is the same file, byte for byte, so the chip's
+floorplan and routing need no change. The following differ:
+
+* The timing models (``release/docdec_ss.lib``, ``release/docdec_ff.lib``)
+  carry the new clock insertion delays and port arcs, and the chip's timing
+  must read them.
+* ``fab_clk`` reaches its registers later. Its root is delayed to the other
+  clocks' mean arrival, so the registers' mean insertion at SS rose from
+  218.8 to 289.3 ps and at FF from 146.7 to 188.5 ps (table under Clocks).
+  The chip's ``fab_clk`` tree must be balanced to the new figures.
+* The scan chains keep their ends, lengths and lockup latches, but their
+  flops are ordered again inside each chain piece. Test patterns must be
+  generated from the chain list of release 1.1's build.
+* The GDS, netlist and parasitics come from a new route, with 6,533 fewer
+  hold buffers, and the static IR drop given under Power follows from the
+  lower standard-cell power.
+

@@ -163,3 +163,14 @@ figure that the stage does not give.
      - 0
      - 0
      - r13_run12.rst
+   * - 13
+     - c0a786c RTL, flow e357ca1
+     - whole sign-off (SIGNOFF PASS), release 1.1
+     - 127,639
+     - 19,686
+     - 20.8 / 78.6
+     - 0.0
+     - +5.3 (FF, shift)
+     - 0
+     - 0
+     - r14_run13.rst
