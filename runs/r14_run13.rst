@@ -186,8 +186,22 @@ of 21 sinks whose buffer alone takes 54 ps at FF. The rest (209 trees) were
 placed on estimates at the tree or at global route and are not needed at FF
 on the extracted wires. Neither cause was changed in this release.
 
+Release run
+-----------
+
+With the checkout moved to 38e585e (records and ``runs/signoff.csv``),
+``signoff run signoff/docdec.toml -D flow=build/flow --release -j 12`` with
+an output folder of its own ran on the same build:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS docdec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
 Not done
 --------
 
 - The clone was moved forward twice during the run (above) instead of being
   laid out from e357ca1 at the start.
+- No clean checkout of the release commit was built from an empty folder;
+  its flow inputs equal those of e357ca1, from which the build above came.

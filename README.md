@@ -121,9 +121,12 @@ Against release 1.0 the flow now
 | TNS, both modes | 0 | 0 |
 | Router markers; ECO route attempts | 0; 3 in the functional round | 0; 1 in every round |
 
-The block is signed off (SIGNOFF PASS, run 13). `runs/signoff.csv` holds the
-run's figures. The result of `signoff run signoff/docdec.toml --release` on
-the same build is given in `runs/r14_run13.rst`.
+The block is signed off (SIGNOFF PASS, run 13), and `runs/signoff.csv` holds
+the run's figures. `signoff run signoff/docdec.toml --release` on the same
+build, with the checkout at commit 38e585e, gave
+`SIGNOFF PASS docdec: 29 passed` (the release bars, the record check among
+them, with nothing open; not applicable: lock, frozen, antenna, levels,
+faults).
 
 ## Release 1.0
 
@@ -209,5 +212,5 @@ floorplan and scan target check, and the negative tests of the project's own
 checks (abstract, floorplan, GDS layers, four-state reset), and the test of
 the shift-mode library copy (`flow/tech/shift_liberty.py`). `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On a clean checkout of
-commit 70f163c at 3 threads, beside run 13, `.ci/run` passed 12 of 12 steps,
-whose times add to 1,727 s.
+commit 38e585e at 3 threads, beside the release run, `.ci/run` passed 12 of
+12 steps, whose times add to 1,664 s.
