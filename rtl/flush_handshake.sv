@@ -5,6 +5,7 @@ module flush_handshake #(
   input  logic clk,
   input  logic reset,
   input  logic hold_request,
+  input  logic hold_acknowledge,
 
   input  logic far_request,
   input  logic far_acknowledge,
@@ -49,7 +50,7 @@ module flush_handshake #(
       acknowledge_next = 1'b0;
     end else if (!responding) begin
       responding_next = 1'b1;
-    end else if (clean_timer == CLEAN_WIDTH'(CLEAN_CYCLES - 1)) begin
+    end else if (clean_timer == CLEAN_WIDTH'(CLEAN_CYCLES - 1) && !hold_acknowledge) begin
       acknowledge_next = 1'b1;
     end
   end
@@ -72,7 +73,9 @@ module flush_handshake #(
       responding <= responding_next;
       acknowledge <= acknowledge_next;
       if (responding && !acknowledge) begin
-        clean_timer <= clean_timer + 1'b1;
+        if (clean_timer != CLEAN_WIDTH'(CLEAN_CYCLES - 1)) begin
+          clean_timer <= clean_timer + 1'b1;
+        end
       end else begin
         clean_timer <= '0;
       end

@@ -2,20 +2,20 @@ module gray_receive (
   input  logic       clk,
   input  logic       clear,
   input  logic [7:0] gray,
-  input  logic [3:0] sideband_gray,
+  input  logic [4:0] sideband_gray,
   output logic [7:0] pointer,
-  output logic [3:0] sideband_pointer
+  output logic [4:0] sideband_pointer
 );
 
   // gray to binary
   logic [7:0] binary;
-  logic [3:0] sideband_binary;
+  logic [4:0] sideband_binary;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       binary[i] = ^(gray >> i);
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       sideband_binary[i] = ^(sideband_gray >> i);
     end
   end

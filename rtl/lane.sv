@@ -35,6 +35,7 @@ module lane #(
   logic         beat_bad;
   logic         beat_ready;
   logic         flushing;
+  logic         flush_hold;
 
   logic         lookup_valid;
   logic [63:0]  lookup_id;
@@ -78,6 +79,7 @@ module lane #(
     .tvalid          (tvalid),
     .tready          (tready),
     .tables_clearing (clearing),
+    .flush_hold      (flush_hold),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_last       (beat_last),
@@ -101,6 +103,7 @@ module lane #(
     .beat_bad        (beat_bad),
     .beat_ready      (beat_ready),
     .flushing        (flushing),
+    .flush_hold      (flush_hold),
     .lookup_valid    (lookup_valid),
     .lookup_id       (lookup_id),
     .lookup_hold     (lookup_hold),

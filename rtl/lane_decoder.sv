@@ -12,6 +12,7 @@ module lane_decoder #(
   input  logic         beat_bad,
   output logic         beat_ready,
   input  logic         flushing,
+  output logic         flush_hold,
   output logic         lookup_valid,
   output logic [63:0]  lookup_id,
   input  logic         lookup_hold,
@@ -37,9 +38,10 @@ module lane_decoder #(
   logic advance;
   logic nearly_full;
   logic has_room;
-  logic flushed_pending;
+  logic [1:0] flushes_owed;
+  logic       flushing_seen;
 
-  assign stall = lookup_hold || nearly_full || flushed_pending;
+  assign stall = lookup_hold || nearly_full || flushing_seen || flushes_owed != 2'd0;
   assign advance = !stall;
 
   // window
@@ -369,16 +371,23 @@ module lane_decoder #(
   logic flushed_write;
   logic write_valid;
 
-  assign flushed_write = flushed_pending && !flushing && has_room;
+  // One lane-flushed record is owed for each flush that has ended, and one is
+  // written whenever the queue has room, during a later flush too. A flush
+  // is not acknowledged while three are owed, so the count cannot overflow.
+  logic flush_done;
+
+  assign flush_done = flushing_seen && !flushing;
+  assign flushed_write = flushes_owed != 2'd0 && has_room;
   assign write_valid = (take && entry_valid) || flushed_write;
+  assign flush_hold = flushes_owed == 2'd3;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      flushed_pending <= 1'b0;
-    end else if (flushing) begin
-      flushed_pending <= 1'b1;
-    end else if (flushed_write) begin
-      flushed_pending <= 1'b0;
+      flushing_seen <= 1'b1;
+      flushes_owed <= 2'd0;
+    end else begin
+      flushing_seen <= flushing;
+      flushes_owed <= flushes_owed + {1'b0, flush_done} - {1'b0, flushed_write};
     end
   end
 

@@ -5,6 +5,7 @@ module lane_fifo (
   input  logic         core_reset,
   input  logic         test_enable,
   input  logic         tables_clearing,
+  input  logic         flush_hold,
 
   input  logic [127:0] tdata,
   input  logic [15:0]  tkeep,
@@ -28,12 +29,12 @@ module lane_fifo (
   logic [6:0]        store_read_address;
   logic [127:0]      store_read_data;
   logic [7:0]        write_gray;
-  logic [3:0]        sideband_write_gray;
-  logic [7:0][13:0]  sideband_entries;
+  logic [4:0]        sideband_write_gray;
+  logic [15:0][13:0] sideband_entries;
   logic              fab_request;
   logic              fab_acknowledge;
   logic [7:0]        read_gray;
-  logic [3:0]        sideband_read_gray;
+  logic [4:0]        sideband_read_gray;
   logic              core_request;
   logic              core_acknowledge;
 
@@ -89,6 +90,7 @@ module lane_fifo (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
     .tables_clearing     (tables_clearing),
+    .flush_hold          (flush_hold),
     .store_read          (store_read),
     .store_address       (store_read_address),
     .store_data          (store_read_data),

@@ -2,19 +2,20 @@ module lane_fifo_read (
   input  logic              core_clk,
   input  logic              core_reset,
   input  logic              tables_clearing,
+  input  logic              flush_hold,
 
   output logic              store_read,
   output logic [6:0]        store_address,
   input  logic [127:0]      store_data,
 
   input  logic [7:0]        write_gray,
-  input  logic [3:0]        sideband_write_gray,
-  input  logic [7:0][13:0]  sideband_entries,
+  input  logic [4:0]        sideband_write_gray,
+  input  logic [15:0][13:0] sideband_entries,
   input  logic              fab_request,
   input  logic              fab_acknowledge,
 
   output logic [7:0]        read_gray,
-  output logic [3:0]        sideband_read_gray,
+  output logic [4:0]        sideband_read_gray,
   output logic              core_request,
   output logic              core_acknowledge,
 
@@ -29,12 +30,12 @@ module lane_fifo_read (
 
   // fab side, synchronized
   logic [7:0] write_gray_seen;
-  logic [3:0] sideband_write_gray_seen;
+  logic [4:0] sideband_write_gray_seen;
   logic       fab_request_seen;
   logic       fab_acknowledge_seen;
 
   sync_bits #(
-    .WIDTH (14)
+    .WIDTH (15)
   ) u_fab_sync (
     .clk (core_clk),
     .d   ({write_gray, sideband_write_gray, fab_request, fab_acknowledge}),
@@ -43,7 +44,8 @@ module lane_fifo_read (
 
   // flush handshake
   // core_request is also held through the table clear, so tready on the fab
-  // side stays low until the clear has ended
+  // side stays low until the clear has ended. a fab flush is not acknowledged
+  // while the decoder owes as many lane-flushed records as it can count.
   logic active;
   logic active_next;
 
@@ -51,6 +53,7 @@ module lane_fifo_read (
     .clk             (core_clk),
     .reset           (core_reset),
     .hold_request    (tables_clearing),
+    .hold_acknowledge (flush_hold),
     .far_request     (fab_request_seen),
     .far_acknowledge (fab_acknowledge_seen),
     .request         (core_request),
@@ -64,7 +67,7 @@ module lane_fifo_read (
 
   // fab pointers, held at zero while flushing
   logic [7:0] write_seen;
-  logic [3:0] sideband_write_seen;
+  logic [4:0] sideband_write_seen;
 
   gray_receive u_write_pointer (
     .clk              (core_clk),
@@ -85,7 +88,7 @@ module lane_fifo_read (
   logic       skid_valid;
   logic       issue;
   logic [7:0] read_pointer;
-  logic [3:0] sideband_read_pointer;
+  logic [4:0] sideband_read_pointer;
   logic [13:0] end_entry;
   logic        end_visible;
   logic        end_here;
@@ -95,7 +98,7 @@ module lane_fifo_read (
   assign store_address = read_pointer[6:0];
 
   // the entry array is read only when its synchronized pointer shows it written
-  assign end_entry = sideband_entries[sideband_read_pointer[2:0]];
+  assign end_entry = sideband_entries[sideband_read_pointer[3:0]];
   assign end_visible = sideband_read_pointer != sideband_write_seen;
   assign end_here = end_visible && end_entry[13:6] == read_pointer;
 
@@ -106,7 +109,7 @@ module lane_fifo_read (
     end else if (issue) begin
       read_pointer <= read_pointer + 8'd1;
       if (end_here) begin
-        sideband_read_pointer <= sideband_read_pointer + 4'd1;
+        sideband_read_pointer <= sideband_read_pointer + 5'd1;
       end
     end
   end
@@ -179,7 +182,7 @@ module lane_fifo_read (
 
   // published pointers, no reset, as on the fab side
   logic [7:0] read_gray_stage;
-  logic [3:0] sideband_read_gray_stage;
+  logic [4:0] sideband_read_gray_stage;
 
   always_ff @(posedge core_clk) begin
     read_gray_stage <= read_pointer ^ (read_pointer >> 1);

@@ -14,25 +14,25 @@ module lane_fifo_write (
   output logic [127:0]      store_data,
 
   output logic [7:0]        write_gray,
-  output logic [3:0]        sideband_write_gray,
-  output logic [7:0][13:0]  sideband_entries,
+  output logic [4:0]        sideband_write_gray,
+  output logic [15:0][13:0] sideband_entries,
   output logic              fab_request,
   output logic              fab_acknowledge,
 
   input  logic [7:0]        read_gray,
-  input  logic [3:0]        sideband_read_gray,
+  input  logic [4:0]        sideband_read_gray,
   input  logic              core_request,
   input  logic              core_acknowledge
 );
 
   // core side, synchronized
   logic [7:0] read_gray_seen;
-  logic [3:0] sideband_read_gray_seen;
+  logic [4:0] sideband_read_gray_seen;
   logic       core_request_seen;
   logic       core_acknowledge_seen;
 
   sync_bits #(
-    .WIDTH (14)
+    .WIDTH (15)
   ) u_core_sync (
     .clk (fab_clk),
     .d   ({read_gray, sideband_read_gray, core_request, core_acknowledge}),
@@ -49,6 +49,7 @@ module lane_fifo_write (
     .clk             (fab_clk),
     .reset           (fab_reset),
     .hold_request    (1'b0),
+    .hold_acknowledge (1'b0),
     .far_request     (core_request_seen),
     .far_acknowledge (core_acknowledge_seen),
     .request         (fab_request),
@@ -132,7 +133,7 @@ module lane_fifo_write (
   // store write
   logic       writing;
   logic [7:0] write_pointer;
-  logic [3:0] sideband_write_pointer;
+  logic [4:0] sideband_write_pointer;
   logic       document_bad;
 
   assign writing = in_valid && active;
@@ -152,7 +153,7 @@ module lane_fifo_write (
     end else if (writing) begin
       write_pointer <= write_pointer + 8'd1;
       if (in_last) begin
-        sideband_write_pointer <= sideband_write_pointer + 4'd1;
+        sideband_write_pointer <= sideband_write_pointer + 5'd1;
         document_bad <= 1'b0;
       end else begin
         document_bad <= document_bad | beat_bad;
@@ -165,12 +166,12 @@ module lane_fifo_write (
 
   assign entry_value = {write_pointer, last_count, document_bad | beat_bad};
 
-  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
     logic        entry_load;
     logic        entry_clk;
     logic [13:0] entry_stored;
 
-    assign entry_load = writing && in_last && sideband_write_pointer[2:0] == 3'(entry);
+    assign entry_load = writing && in_last && sideband_write_pointer[3:0] == 4'(entry);
 
     clock_gate u_gate (
       .clk         (fab_clk),
@@ -193,7 +194,7 @@ module lane_fifo_write (
   // the data pointer trails the sideband pointer by two cycles, more than the
   // crossing bound and the synchronizer's aperture, so a document end is never
   // seen later than its beat.
-  logic [3:0] sideband_gray_stage;
+  logic [4:0] sideband_gray_stage;
   logic [7:0] write_gray_stage [3];
 
   always_ff @(posedge fab_clk) begin
@@ -207,9 +208,9 @@ module lane_fifo_write (
 
   // space, counting the input register and a beat that may be taken now
   logic [7:0] read_seen;
-  logic [3:0] sideband_read_seen;
+  logic [4:0] sideband_read_seen;
   logic [7:0] occupancy;
-  logic [3:0] sideband_occupancy;
+  logic [4:0] sideband_occupancy;
 
   gray_receive u_read_pointer (
     .clk              (fab_clk),
@@ -221,13 +222,13 @@ module lane_fifo_write (
   );
 
   assign occupancy = write_pointer + 8'(in_valid) + 8'(tready) - read_seen;
-  assign sideband_occupancy = sideband_write_pointer + 4'(in_valid && in_last) + 4'(tready) - sideband_read_seen;
+  assign sideband_occupancy = sideband_write_pointer + 5'(in_valid && in_last) + 5'(tready) - sideband_read_seen;
 
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       tready <= 1'b0;
     end else begin
-      tready <= active_next && occupancy <= 8'd127 && sideband_occupancy <= 4'd7;
+      tready <= active_next && occupancy <= 8'd127 && sideband_occupancy <= 5'd15;
     end
   end
 

@@ -115,11 +115,17 @@ module lane_registers (
                            && held_address[7:0] == 8'h04;
 
   // handshake
+  // access_status has no reset, as access_read_data: a core reset drops the
+  // acknowledge while the ring stop's synchronized copy of it may still be
+  // high, and leaves the answer as it was. The reset also leaves the state
+  // waiting for the ring's request to fall, so an access that the reset met
+  // is not taken again and the answer does not change before the ring stop
+  // has sampled it. The ring stop answers that access from the held answer
+  // if it saw the acknowledge, and busy if not.
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= IDLE;
+      state <= ANSWER;
       access_acknowledge <= 1'b0;
-      access_status <= STATUS_DONE;
       format_msgpack <= 1'b0;
     end else begin
       case (state)
@@ -168,9 +174,7 @@ module lane_registers (
     end
   end
 
-  // read data, held for the ring
-  // It has no reset, so a core reset during the ring side's capture never
-  // changes it under a ring flop.
+  // read data, held for the ring, with no reset (see the handshake)
   assign answer_load = (state == DECODE && !clearing && register_known && !held_write)
                        || (state == TABLE && table_done && !held_write);
   assign answer_data = state == TABLE ? table_read_data : register_value;

@@ -133,7 +133,7 @@ module lane_window (
   // window
   logic         window_valid;
   logic [7:0]   window_byte [WINDOW];
-  logic [4:0]   age_reach [15];
+  logic [7:0]   position_age [16];
   logic [3:0]   follow_offset;
   logic         document_format;
   logic         document_first;
@@ -308,7 +308,7 @@ module lane_window (
   logic        selected_string;
   logic        selected_closed;
   logic        selected_tag;
-  logic [3:0]  selected_age;
+  logic [7:0]  selected_age;
 
   assign head_available = head_mode && {3'd0, head_position} < remaining;
   assign head_fault = head_available && head_error;
@@ -320,16 +320,7 @@ module lane_window (
   assign selected_closed = head_container || head_tag;
   assign selected_tag = head_tag;
 
-  // age falls with position, so one count of positions per age gives the
-  // age of any position
-  always_comb begin
-    selected_age = 4'd0;
-    for (int k = 0; k < 15; k++) begin
-      if (age_reach[k] > {1'b0, head_position}) begin
-        selected_age = 4'(k + 1);
-      end
-    end
-  end
+  assign selected_age = position_age[head_position];
 
   // signed values
   // a CBOR negative integer carries n for the value -1 - n, and MessagePack
@@ -460,31 +451,38 @@ module lane_window (
     end
   end
 
-  // positions 0 to 15 with age k + 1 or more
-  // every cycle moves each count one age up, and a step moves the positions
-  // down by the advance. the last count keeps ages 15 and above.
-  logic [5:0] reach_moved [15];
+  // age of each window position: the cycles since its byte entered the
+  // 16-byte window, counted while the window is valid and not stalled, and
+  // held at 255. a step moves the ages down by the advance, and the positions
+  // that enter the window start at 0.
+  logic [127:0] ages_packed;
+  logic [127:0] ages_moved;
 
   always_comb begin
-    for (int k = 0; k < 15; k++) begin
-      reach_moved[k] = {1'b0, age_reach[k]} - {1'b0, advance};
+    ages_packed = '0;
+    for (int p = 0; p < 16; p++) begin
+      ages_packed[8 * p +: 8] = position_age[p];
     end
   end
 
+  assign ages_moved = ages_packed >> {advance, 3'b000};
+
   always_ff @(posedge clk) begin
     if (reset || flushing || load) begin
-      for (int k = 0; k < 15; k++) begin
-        age_reach[k] <= 5'd0;
+      for (int p = 0; p < 16; p++) begin
+        position_age[p] <= 8'd0;
       end
     end else if (step) begin
-      age_reach[0] <= 5'd16 - advance;
-      for (int k = 1; k < 15; k++) begin
-        age_reach[k] <= reach_moved[k - 1][5] ? 5'd0 : reach_moved[k - 1][4:0];
+      for (int p = 0; p < 16; p++) begin
+        if (5'(p) < 5'd16 - advance) begin
+          position_age[p] <= ages_moved[8 * p +: 8] + {7'd0, ages_moved[8 * p +: 8] != 8'd255};
+        end else begin
+          position_age[p] <= 8'd0;
+        end
       end
     end else if (window_valid && !stall) begin
-      age_reach[0] <= 5'd16;
-      for (int k = 1; k < 15; k++) begin
-        age_reach[k] <= age_reach[k - 1];
+      for (int p = 0; p < 16; p++) begin
+        position_age[p] <= position_age[p] + {7'd0, position_age[p] != 8'd255};
       end
     end
   end
@@ -655,7 +653,7 @@ module lane_window (
       end
       step_document_start <= document_first;
       step_document_end <= document_ends;
-      step_head_age <= selected_age == 4'd15 ? 8'd255 : {4'd0, selected_age};
+      step_head_age <= selected_age;
       step_error <= document_ends && (document_error || document_bad || head_fault
                                       || (!skip_mode && (ended_inside || tag_unfinished)));
       if (skip_mode || head_fault) begin
