@@ -386,7 +386,8 @@ Resets
 asynchronous. Each is synchronized in its own domain and may be asserted
 alone, at any time and for any length. A domain enters reset at its first
 clock edge after its pin falls and leaves it on the third rising edge of its
-clock after the pin rises. All three clocks must run while any reset is
+clock after the pin rises, and the third rising edge is the first on which
+it takes input. All three clocks must run while any reset is
 asserted, because a fab or core reset is completed by a handshake between the
 two domains. No port accepts a transfer while the logic behind it is in reset.
 The chip need not time the reset pins, since the block bounds its own path
@@ -406,7 +407,9 @@ from each pin to its synchronizer.
    * - ``core_rst_n``
      - Every record in the block is lost, the FIFOs are flushed, and both
        path-table banks of every lane are cleared (256 cycles) after the
-       reset. The fab side discards the rest of a document that it had begun,
+       reset. A record cut on ``col`` by the reset is not completed, so the
+       column writer takes ``core_rst_n`` as the reset of its port and drops
+       a cut record. The fab side discards the rest of a document that it had begun,
        up to its ``tlast`` beat. Each lane sends one lane-flushed record.
        FORMAT returns to CBOR and the counters to 0.
      - block registers, pass-through
@@ -418,7 +421,9 @@ from each pin to its synchronizer.
      - path tables and core registers
 
 ``laneN_tready`` stays low from the first ``fab_clk`` edge of a fab reset, and
-after a core reset until the table clear has ended. The column writer must
+from the fourth ``fab_clk`` edge of a core reset until the table clear has
+ended. A lane whose output is held owes at most three lane-flushed records,
+and a further flush then keeps its ``laneN_tready`` low until one has left. The column writer must
 discard a lane's open documents when it sees that lane's lane-flushed record.
 The cycle-level behaviour is specified in the docdec interface specification
 (Resets).
@@ -491,12 +496,17 @@ specification (Register ring). In short:
   ``ring_in_valid`` high. A gap in valid ends a frame, and a shorter frame is
   discarded.
 * The master sends a frame only after the response to the previous one has
-  left ``ring_out``, so that the ring carries one frame at a time. A response
-  leaves within 64 ``ring_clk`` cycles of the request's last byte.
+  left ``ring_out``, so that the ring carries one frame at a time. The last
+  byte of a response leaves within 64 ``ring_clk`` cycles of the request's
+  last byte.
 * A request answered busy has had no effect. The master repeats it once
   STATUS bit 0 of the block stop (stop 4, address 0x001) is clear.
 * An unknown address, or a write to a read-only register, is answered bad
-  address.
+  address. While the core domain is in reset or clearing, every lane address
+  is answered busy.
+* A core reset that falls less than three ``ring_clk`` cycles before a lane
+  stop sends its response leaves that response as the core gave it. A write
+  so answered done has been undone by the reset.
 * After a core reset the path tables are empty, FORMAT is CBOR and the
   counters are 0, so the master must load the tables and formats again.
 * After a ring reset in mid-frame, the master repeats a write whose response

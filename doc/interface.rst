@@ -91,9 +91,11 @@ beats is dropped and counted as an error. Its beats are still taken.
 
 ``laneN_tready`` is low while the fab domain is in reset, while a FIFO flush
 is in progress (see Resets), and while the lane FIFO has no room. The FIFO
-holds 128 beats and at most 8 document ends. ``laneN_tready`` is a register
+holds 128 beats and at most 16 document ends, enough for one one-item
+document a core cycle at the rated clocks. ``laneN_tready`` is a register
 output, so the FIFO stops a beat early, and a lane whose FIFO is drained by the
-core side holds ``laneN_tready`` high.
+core side holds ``laneN_tready`` high. A lane held by a full record queue
+takes 136 beats of a long document before ``laneN_tready`` falls.
 
 Documents
 ---------
@@ -153,7 +155,8 @@ occurs:
 * a string length or container count of 2^32 or more, or a CBOR negative
   integer whose argument is 2^63 or more
 * a push beyond ``STACK_DEPTH`` open containers (the top-level container is
-  level 1)
+  level 1). A container stays open, and counts toward ``STACK_DEPTH``, until
+  its last item has ended
 * a map key that is a map or an array
 * the document ends inside an item, inside a container, or after a tag with no
   item
@@ -259,7 +262,8 @@ Each lane has two banks of 256 entries. Bank 0 is indexed by path ID bits
    * - 63
      - valid
    * - 62:56
-     - column ID
+     - column ID. 0 is an ordinary column, since records are told apart by
+       their kind
    * - 55:0
      - fingerprint: ID[63:8] in bank 0, {ID[63:16], ID[7:0]} in bank 1
 
@@ -274,7 +278,13 @@ head, in every stretch of cycles in which the lane is not held by a ring table
 access or a full record queue. The decision cycle is the cycle in which the
 lane registers the match result. Register KEY_DELAY reports the largest delay
 seen, under this definition and from the cycle in which the head's first
-byte entered the 16-byte window.
+byte entered the 16-byte window. It takes only keys that lie in one window
+with their head, and no decision that met a held cycle.
+
+The window takes its heads one a cycle, so a head waits in the window for
+the items ahead of it. Behind 15 one-byte items it waits 15 cycles, and its
+decision then comes 20 cycles after its first byte entered the window. A head
+waits longer when the window waits for input bytes.
 
 Column records
 --------------
@@ -354,7 +364,10 @@ per lane from 0, and the number restarts at 0 after every flush.
 
 After every flush of a lane (see Resets) the lane sends one lane-flushed
 record before any record of a later document. Its sequence number is 0. A
-column writer discards all open documents of that lane when it sees it.
+column writer discards all open documents of that lane when it sees it. A
+lane owes at most three lane-flushed records. While it owes three, a further
+flush does not end, and ``laneN_tready`` stays low, until one of them has been
+sent.
 
 Column output
 -------------
@@ -412,10 +425,11 @@ A stop passes on every byte of a frame that is a response or is for another
 stop, one cycle later. The addressed stop takes the request, makes the access,
 and then sends the response frame: the request with the response bit set,
 the status, and for a read the data. A write is answered done only once the
-value is in the register or table. The host sends a frame only after the
+value is in the register or table. A response answered busy or bad address
+carries the request's data bytes. The host sends a frame only after the
 response to the previous one has left ``ring_out``, so a ring carries one
-frame at a time. A response leaves within 64 ``ring_clk`` cycles of the
-request's last byte.
+frame at a time. The last byte of the response leaves ``ring_out`` within 64
+``ring_clk`` cycles of the request's last byte.
 
 .. list-table:: Lane registers (stops 0 to 3)
    :header-rows: 1
@@ -427,7 +441,8 @@ request's last byte.
    * - 0x000
      - FORMAT
      - RW
-     - bit 0: 0 CBOR, 1 MessagePack. Reset 0
+     - bit 0: 0 CBOR, 1 MessagePack. Reset 0. Bits 63:1 read 0 and are
+       ignored on write
    * - 0x001
      - DOCS
      - RO
@@ -435,17 +450,18 @@ request's last byte.
    * - 0x002
      - ERRORS
      - RO
-     - documents dropped for malformed input
+     - documents dropped for malformed input, 32 bits, wraps
    * - 0x003
      - FLUSHES
      - RO
      - lane-flushed records sent (1 after a core reset, whose flush is
-       counted after the clear)
+       counted after the clear), 32 bits, wraps
    * - 0x004
      - KEY_DELAY
      - RW
      - bits 7:0 largest delay from first valid head, bits 15:8 from first
-       byte in the window. A write clears both
+       byte in the window, each held at 255 once it reaches 255. A write
+       clears both
    * - 0x100 to 0x1FF
      - BANK0
      - RW
@@ -478,7 +494,9 @@ request's last byte.
 Lane registers live in the core domain and are reached over a request and
 acknowledge handshake with held data. Block registers live in the ring domain.
 Any other address answers bad address, as does a write to a read-only
-register. Counters and KEY_DELAY are cleared by a core reset.
+register. While the core domain is in reset or clearing, a lane stop answers
+busy whatever the address. Counters and KEY_DELAY are cleared by a core
+reset.
 
 Pass-through
 ------------
@@ -495,7 +513,8 @@ Resets
 Each reset pin is synchronized in its own domain. A domain enters reset at its
 first clock edge after its pin falls and leaves it on the third rising edge of
 its clock after the pin rises. Its registers take their reset values in
-between. All three clocks must run during a reset.
+between. The third rising edge is the first on which the domain takes input.
+All three clocks must run during a reset.
 
 Each lane FIFO is flushed from both sides whenever the fab or the core domain
 is reset, with a two-way handshake: the side that was reset requests the
@@ -511,18 +530,24 @@ lane sends one lane-flushed record.
      - What is seen
    * - fab
      - ``laneN_tready`` and ``pass_out[287:256]`` are low from the first
-       ``fab_clk`` edge. The lanes drop every document in their FIFOs and the
+       ``fab_clk`` edge. A beat offered on the edge at which the domain
+       enters reset is not taken. The lanes drop every document in their FIFOs and the
        one they are decoding, send one lane-flushed record each, and restart
        their numbering. Records already in the queues leave as usual. Path
        tables, FORMAT and counters keep their values. The host must restart
        each lane at a document's first beat. ``laneN_tready`` rises once the
        handshake ends, within 40 ``core_clk`` and 40 ``fab_clk`` cycles of the
-       end of the reset.
+       end of the reset, unless the lane owes three lane-flushed records (see
+       Column records).
    * - core
      - ``col_tvalid`` is low from the first ``core_clk`` edge and every record
-       in the block is lost. After the reset ends, both path-table banks of
-       every lane are cleared (256 cycles). The FIFOs are flushed, and
-       ``laneN_tready`` stays low until the clear has ended. The fab side then
+       in the block is lost. A record cut by the reset is not completed, so
+       the column writer takes ``core_rst_n`` as the reset of its port and
+       drops a cut record. After the reset ends, both path-table banks of
+       every lane are cleared (256 cycles). The FIFOs are flushed.
+       ``laneN_tready`` is low from the fourth ``fab_clk`` edge after the core
+       domain enters reset, and rises within 40 ``core_clk`` and 40
+       ``fab_clk`` cycles of the end of the clear. The fab side then
        discards the rest of a document that it had begun to take, up to and
        including its ``tlast`` beat, so a DMA that was not reset finishes the
        document and the lane starts again at the next one. Each lane sends one
@@ -538,7 +563,10 @@ lane sends one lane-flushed record.
 
 A lane stop sees the core reset and the table clear through synchronizers. An
 access that meets either of them, or a core reset that falls during an
-access, is answered busy and has no effect. A write answered busy must be
+access, is answered busy and has no effect. A core reset that falls less than
+three ``ring_clk`` cycles before the lane stop sends its response leaves the
+response as the core gave it, and a write so answered done is undone by the
+reset with the tables, FORMAT and the counters. A write answered busy must be
 repeated by the host once STATUS bit 0 is clear.
 
 Requests on one resource

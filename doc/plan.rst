@@ -134,7 +134,7 @@ Data flow of one lane
    * - ``lane_fifo``
      - fab, core
      - input register, tkeep check, two ``fakeregfile_128x64`` (128 x 128
-       bits), Gray pointers, document-end sideband of 8 entries, two-way flush
+       bits), Gray pointers, document-end sideband of 16 entries, two-way flush
    * - ``lane_window``
      - core
      - 48-byte stream buffer, 24-byte window, 16 head decoders, single-cycle

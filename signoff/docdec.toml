@@ -84,7 +84,7 @@ reason = "the ring stop holds the access while its request is raised, and the co
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane*.access_status[*]_reg", "u_lane*.access_read_data[*]_reg"]
-reason = "the core side holds status and read data while its acknowledge is raised, and the ring stop takes them only after the synchronized acknowledge"
+reason = "the core side writes status and read data, which have no reset, only in an access that it takes after the ring stop has dropped the request of the previous one, also after a core reset, so they are stable whenever the ring stop takes them on its synchronized acknowledge"
 
 # lockup latches of the scan chains
 [[allow]]
