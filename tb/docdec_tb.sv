@@ -1201,11 +1201,11 @@ module docdec_tb;
   endtask
 
   // Each lane is held by a blocker that fills its record queue, and documents of one size
-  // then arrive at full rate. Input stops on the FIFO's 8 document ends or 128 beats, and
+  // then arrive at full rate. Input stops on the FIFO's 16 document ends or 128 beats, and
   // the lane itself holds a few beats past the blocker, a number that the ports cannot
   // separate from the FIFO's. That number is taken as equal in every phase and found from
   // the 20-beat documents, which only the beat limit stops. The 1-beat and 3-beat documents
-  // must then leave 8 document ends in the FIFO, or 7 where tready fell a beat early.
+  // must then leave 16 document ends in the FIFO, or 15 where tready fell a beat early.
   task automatic held_input();
     longint held_beats [3][LANES];
     longint held_ends [3][LANES];
@@ -1257,9 +1257,9 @@ module docdec_tb;
       longint lane_beats = held_beats[2][lane] - 128;
       longint ends_one = held_ends[0][lane] - lane_beats;
       longint ends_three = held_ends[1][lane] - lane_beats / 3;
-      if (held_ends[2][lane] > 8 || lane_beats < 0) fail($sformatf("lane %0d took %0d beats of 20-beat documents", lane,
-                                                               held_beats[2][lane]));
-      if (ends_one < 7 || ends_one > 8 || ends_three < 7 || ends_three > 8
+      if (held_ends[2][lane] > 16 || lane_beats < 0) fail($sformatf("lane %0d took %0d beats of 20-beat documents", lane,
+                                                                held_beats[2][lane]));
+      if (ends_one < 15 || ends_one > 16 || ends_three < 15 || ends_three > 16
           || held_beats[1][lane] - lane_beats > 128) begin
         fail($sformatf("lane %0d FIFO held %0d and %0d document ends of 1 and 3 beats, with %0d beats in the lane",
                        lane, ends_one, ends_three, lane_beats));
