@@ -85,7 +85,8 @@
       "+test=ring",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=review"
+      "+test=review",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,6 +16,7 @@ module docdec_tb;
   localparam int ALTERNATIVE = 16;
   localparam int LOOSE = 32;
   localparam int CUT = 64;
+  localparam int PACED = 128;
   localparam int BEFORE = 0;
   localparam int AFTER = 1;
   localparam int DURING = 2;
@@ -160,6 +161,10 @@ module docdec_tb;
 
   function automatic int doc_outcomes(int doc);
     return int'(doc_mem[doc][139:136]);
+  endfunction
+
+  function automatic int doc_key_wait(int doc);
+    return int'(doc_mem[doc][143:140]);
   endfunction
 
   function automatic bit doc_sent(int doc);
@@ -469,6 +474,7 @@ module docdec_tb;
   logic previous_last;
   longint sustain_cycle [$];
   int sustain_doc = -1;
+  longint paced_cycle [$];
   bit resync [LANES] = '{default: 0};
   bit core_flush_wait [LANES] = '{default: 0};
 
@@ -660,6 +666,7 @@ module docdec_tb;
       doc_sequence[lane]++;
       if (units[0][13]) dropped_docs[lane]++;
       else complete_docs[lane]++;
+      if ((doc_flags(doc) & PACED) != 0) paced_cycle.push_back(core_cycle);
       if (verbose) $display("%0.1f ns lane %0d document %0d ends", $realtime, lane, doc);
     end
   endfunction
@@ -984,12 +991,16 @@ module docdec_tb;
   endtask
 
   // resets
+  // A fab reset that falls before the lane's last flush has ended at its input is part of
+  // that flush.
   task automatic mark_flush(bit core);
     for (int lane = 0; lane < LANES; lane++) begin
-      flush_expected[lane]++;
+      if (core || !in_flush[lane]) begin
+        flush_expected[lane]++;
+        saw_low[lane] = 1'b0;
+        flush_delay[lane] = core ? 12 : 0;
+      end
       in_flush[lane] = 1'b1;
-      saw_low[lane] = 1'b0;
-      flush_delay[lane] = core ? 12 : 0;
       if (core) hold[lane] = 1'b1;
       else abandon[lane] = 1'b1;
     end
@@ -1437,6 +1448,10 @@ module docdec_tb;
       default: period = ring_period;
     endcase
     #(period * $urandom_range(997) / 1000.0);
+    reset_pin(domain, width);
+  endtask
+
+  task automatic reset_pin(int domain, real width);
     case (domain)
       0: begin
         mark_flush(1'b0);
@@ -1754,6 +1769,278 @@ module docdec_tb;
     check_counters();
   endtask
 
+  // limits run
+  typedef int doc_list [$];
+
+  function automatic doc_list listing(int phase);
+    doc_list docs;
+    for (int doc = 0; doc < doc_count; doc++) begin
+      if (doc_phase(doc) == phase && doc_sent(doc)) docs.push_back(doc);
+    end
+    return docs;
+  endfunction
+
+  // +part=NAME runs one part alone
+  task automatic test_limits();
+    string part = "all";
+    void'($value$plusargs("part=%s", part));
+    if (part inside {"all", "key_delay"}) key_delay_waits();
+    if (part inside {"all", "rate"}) document_rate();
+    if (part inside {"all", "answers"}) reset_answers();
+    if (part inside {"all", "flushes"}) owed_flushes();
+    if (!(part inside {"all", "key_delay", "rate", "flushes", "answers"})) fail({"unknown part ", part});
+  endtask
+
+  // Maps whose last key waits 1 to 15 cycles in the window, one at a time with KEY_DELAY
+  // cleared. Nothing holds the lane, so every key is decided at the same latency and the
+  // field from the first byte exceeds the field from the first valid head by the wait.
+  task automatic key_delay_waits();
+    doc_list docs = listing(0);
+    run_ring(0, BEFORE);
+    foreach (docs[index]) begin
+      int window_wait = doc_key_wait(docs[index]);
+      logic [63:0] delay;
+      logic [15:0] expected;
+      ring_write(0, KEY_DELAY, 64'd0);
+      send_queue[0].push_back(docs[index]);
+      drain(2000);
+      ring_read(0, KEY_DELAY, delay);
+      expected = {delay[7:0] + 8'(window_wait), delay[7:0]};
+      $display("lane 0 KEY_DELAY %04h after a map with a window wait of %0d", delay[15:0], window_wait);
+      if (delay[7:0] == 0 || delay[7:0] > 7 || delay != 64'(expected)) begin
+        fail($sformatf("lane 0 KEY_DELAY %0h after a map with a window wait of %0d, expected %04h", delay, window_wait,
+                       expected));
+      end
+    end
+    check_counters();
+  endtask
+
+  // One-beat documents back to back on lane 0, offered at 1.25 a core cycle with nothing
+  // selected. A lane retires one item a cycle, so documents of one item end one a cycle
+  // and documents of two items one every two cycles.
+  task automatic document_rate();
+    for (int items = 1; items <= 2; items++) begin
+      doc_list docs = listing(items);
+      longint span;
+      real cycles;
+      paced_cycle.delete();
+      for (int index = 0; index < 600; index++) send_queue[0].push_back(docs[index % docs.size()]);
+      drain(5000);
+      if (paced_cycle.size() != 600) fail($sformatf("%0d end records for 600 documents", paced_cycle.size()));
+      span = paced_cycle[599] - paced_cycle[100];
+      cycles = real'(span) / 499.0;
+      if (items == 1) begin
+        $display("FIGURE one_item_documents_per_cycle %0.3f", 1.0 / cycles);
+        if (span > 504) fail($sformatf("one-item documents ended at %0.3f a core cycle, expected at least 0.99",
+                                       1.0 / cycles));
+      end else begin
+        $display("FIGURE two_item_cycles_per_document %0.3f", cycles);
+        if (span < 996 || span > 1000) fail($sformatf("two-item documents took %0.3f core cycles each, expected 2.00",
+                                                      cycles));
+      end
+      if (span < 499 * items) fail($sformatf("%0d-item documents ended faster than one item a cycle", items));
+    end
+    check_counters();
+  endtask
+
+  // col_tready low and 40-item arrays on lane 0 until its record queue and FIFO are full
+  task automatic stall_lane(int doc);
+    @(negedge core_clk);
+    col_tready = 1'b0;
+    hold[0] = 1'b0;
+    repeat (20) send_queue[0].push_back(doc);
+    repeat (400) @(posedge core_clk);
+    if (lane_tready[0]) fail("lane0_tready high with the record queue full");
+  endtask
+
+  // a fab reset of 3 cycles, at which the input of lane 0 drops the documents it has not begun
+  task automatic restart_lane();
+    @(negedge fab_clk);
+    fork
+      reset_pin(0, 3.0 * fab_period);
+      begin
+        hold[0] = 1'b1;
+        send_queue[0].delete();
+        if (active[0] && current_beat[0] == 0) active[0] = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic send_one(int doc);
+    longint ends = ends_in[0];
+    int waited = 0;
+    send_queue[0].push_back(doc);
+    hold[0] = 1'b0;
+    while (ends_in[0] == ends) begin
+      @(posedge fab_clk);
+      waited++;
+      if (waited > 100) fail("lane 0 did not take a document with tready high");
+    end
+    hold[0] = 1'b1;
+  endtask
+
+  // Lane 0 owes three lane-flushed records, so the flush that a new reset asks for must not
+  // end. The idle lanes flush as usual.
+  task automatic held_flush(int cycles);
+    wait (!fab_in_reset);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (lane_tready[0]) fail("lane0_tready rose while the lane owed three lane-flushed records");
+    end
+    if (lane_tready[3:1] != 3'b111) fail($sformatf("lane tready %b after a fab reset", lane_tready));
+  endtask
+
+  task automatic owed_flushes();
+    doc_list docs = listing(3);
+    int counted [2];
+    int waited = 0;
+    run_ring(3, BEFORE);
+
+    // two flushes while the record queue is full, a document after each
+    stall_lane(docs[0]);
+    counted[0] = flush_records[0];
+    restart_lane();
+    wait_ready_after_fab_reset();
+    send_one(docs[1]);
+    repeat (50) @(posedge core_clk);
+    restart_lane();
+    wait_ready_after_fab_reset();
+    send_one(docs[2]);
+    repeat (50) @(posedge core_clk);
+    @(negedge core_clk);
+    col_tready = 1'b1;
+    drain(20000);
+    counted[0] = flush_records[0] - counted[0];
+    check_counters();
+    $display("lane 0: %0d lane-flushed records for two flushes in a stall", counted[0]);
+    if (counted[0] != 2) fail("lane 0 lane-flushed records do not match its flushes");
+
+    // Five resets. The third flush leaves three records owed, the fourth flush waits for one
+    // of them to leave, and the fifth reset falls within it.
+    stall_lane(docs[0]);
+    counted[1] = flush_records[0];
+    restart_lane();
+    wait_ready_after_fab_reset();
+    send_one(docs[3]);
+    repeat (50) @(posedge core_clk);
+    restart_lane();
+    wait_ready_after_fab_reset();
+    repeat (50) @(posedge core_clk);
+    restart_lane();
+    wait_ready_after_fab_reset();
+    send_one(docs[4]);
+    repeat (50) @(posedge core_clk);
+    restart_lane();
+    held_flush(300);
+    restart_lane();
+    held_flush(100);
+    @(negedge core_clk);
+    col_tready = 1'b1;
+    while (!lane_tready[0]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) fail("lane0_tready still low 2000 core cycles after the record queue was released");
+    end
+
+    // the lane decodes as before
+    hold[0] = 1'b0;
+    send_queue[0].push_back(docs[5]);
+    send_queue[0].push_back(docs[0]);
+    send_queue[0].push_back(docs[6]);
+    waited = 0;
+    while (lanes_busy()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("lane 0 stopped after five fab resets: %0d of 4 lane-flushed records, %0d documents taken and not ended",
+                       flush_records[0] - counted[1], expected_doc[0].size()));
+      end
+    end
+    drain(1000);
+    counted[1] = flush_records[0] - counted[1];
+    check_counters();
+    $display("lane 0: %0d lane-flushed records for five fab resets, the last two in one flush", counted[1]);
+    if (counted[1] != 4) fail("lane 0 lane-flushed records do not match its flushes");
+  endtask
+
+  // Ring accesses that a core reset meets near their answer. The reset pin falls in 2 ns
+  // steps from 43 ns before the lane stop sends its response to 3 ns after, for 50 ns and
+  // for 1.3 ns, just over one core_clk period. An unknown address or a read-only
+  // register is never answered done, and a table read that is done carries the row.
+  task automatic reset_answers();
+    int stops [4] = '{0, 2, 3, 1};
+    bit writes [4] = '{1'b0, 1'b1, 1'b1, 1'b0};
+    int addresses [4] = '{'h005, ERRORS, FLUSHES, BANK0 + 'h21};
+    int answers [3] = '{default: 0};
+    int steps = 48;
+    int forbidden = 0;
+    int table_done = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      logic [63:0] data;
+      int status;
+      realtime start;
+      realtime response;
+      real send_time;
+
+      // the answer's timing without a reset
+      fork
+        ring_access(stops[kind], writes[kind], addresses[kind], 64'd0, status, data);
+        begin
+          wait (ring_in_valid);
+          start = $realtime;
+          wait (ring_out_valid);
+          response = $realtime;
+        end
+      join
+      send_time = response - start - (stops[kind] + 1) * ring_period;
+
+      for (int step = 0; step < steps; step++) begin
+        real fall = send_time - 43.0 + 2.0 * (step / 2);
+        real width = step % 2 == 0 ? 50.0 : 1.3;
+        logic [63:0] entry = 64'h8000_0000_0000_0000 | 64'(step) << 48 | 64'(kind) << 40 | 64'h5A_C3E1_0F77;
+        if (kind == 3) ring_write(stops[kind], addresses[kind], entry);
+        fork
+          ring_access(stops[kind], writes[kind], addresses[kind], writes[kind] ? entry : 64'd0, status, data);
+          begin
+            wait (ring_in_valid);
+            #(fall);
+            reset_pin(1, width);
+          end
+        join
+        answers[status]++;
+        if (verbose) $display("stop %0d address %03h, %0.1f ns core reset %0.1f ns before the response: status %0d",
+                              stops[kind], addresses[kind], width, send_time - fall, status);
+        if (kind == 3 && status == DONE) begin
+          table_done++;
+          if (data != entry) fail($sformatf("table read answered done with %h under a core reset, expected %h", data,
+                                            entry));
+        end else if (kind == 3 && status == BAD_ADDRESS) begin
+          fail("table read answered bad address under a core reset");
+        end else if (status == DONE) begin
+          forbidden++;
+          $display("%s of stop %0d address %03h answered %0d with a %0.1f ns core reset %0.1f ns before the response",
+                   access_name(writes[kind], "write", "read"), stops[kind], addresses[kind], status, width,
+                   send_time - fall);
+        end
+
+        // the next access once the clear has ended and the lane-flushed records have left
+        wait (!core_in_reset);
+        while ($realtime < core_reset_end_time + 256 * core_period) @(posedge core_clk);
+        wait_core_idle();
+        while (lanes_busy()) @(posedge core_clk);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) hold[lane] = 1'b0;
+    check_counters();
+    $display("core resets near the answer: %0d accesses, %0d busy, %0d bad address, %0d done (%0d table reads with the row)",
+             answers[DONE] + answers[BUSY] + answers[BAD_ADDRESS], answers[BUSY], answers[BAD_ADDRESS], answers[DONE],
+             table_done);
+    if (forbidden > 0) begin
+      fail($sformatf("%0d of %0d accesses to unknown or read-only registers answered done under a core reset",
+                     forbidden, 3 * steps));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
@@ -1782,7 +2069,7 @@ module docdec_tb;
 
     case (test_name)
       "workload", "errors", "stalls": watchdog_ns = 120000;
-      "core_reset": watchdog_ns = 400000;
+      "core_reset", "limits": watchdog_ns = 400000;
       "ring_reset": watchdog_ns = 80000;
       default: watchdog_ns = 250000;
     endcase
@@ -1805,6 +2092,7 @@ module docdec_tb;
       "ring": test_ring();
       "stalls": test_stalls();
       "review": test_review();
+      "limits": test_limits();
       default: fail({"unknown test ", test_name});
     endcase
     finish();

@@ -50,7 +50,9 @@ SLOW = 1 << 3         # one item a cycle over many beats, to fill the FIFO
 ALTERNATIVE = 1 << 4  # another outcome of the document listed before it, never sent itself
 LOOSE = 1 << 5        # dropped, so only a prefix of its value records may be sent
 CUT = 1 << 6          # cut by a reset after its first selected field
-# bits 11:8 of the first listing of a document with alternatives hold their number
+PACED = 1 << 7        # the core cycle of its end record is kept, to time a run of documents
+# bits 11:8 of the first listing of a document with alternatives hold their number, and
+# bits 15:12 of a document of the limits case's first phase the largest window wait of its keys
 
 # info.hex words, in this order
 INFO_FIELDS = ["stack_depth", "phases", "docs", "beats", "units", "ring", "window_cycles", "dense_window_cycles",
@@ -844,7 +846,49 @@ def make_review():
     return case.write()
 
 
-CASES = [make_workload, make_mixes, make_errors, make_resets, make_stalls, make_ring, make_review]
+# KEY_DELAY at its longest window wait, one-item documents at one a cycle, and flushes that
+# leave lane-flushed records owed
+
+def make_limits():
+    case = Case("limits", seed=88, formats=(False, False, False, False))
+
+    # maps of one to nine pairs of a one-byte key and true, alone on lane 0, whose last key
+    # waits up to 15 cycles in the window. Key 0 hashes to the root path, which the first
+    # phases leave unselected.
+    for key in range(1, 9):
+        assert case.select(0, case.key(0, ROOT_ID, key), 20 + key)
+    for pairs in range(1, 10):
+        document = bytes([0xB8, pairs]) + b"".join(bytes([key, 0xF5]) for key in range(pairs))
+        case.lanes[0].max_key_wait = 0
+        records = case.send(0, document)
+        wait = case.lanes[0].max_key_wait
+        assert len(records) == pairs and 0 < wait < 16
+        case.docs[-1] = case.docs[-1][:2] + (wait << 12,) + case.docs[-1][3:]
+    assert case.lanes[0].max_key_wait == 15 and len(document) == 20
+
+    # one-beat documents of one item, then of two, with nothing selected
+    case.phase = 1
+    for value in range(24):
+        assert len(case.send(0, bytes([value]), flags=PACED)) == 1
+    case.phase = 2
+    for value in range(24):
+        assert len(case.send(0, bytes([0x81, value]), flags=PACED)) == 1
+
+    # Documents for the flushes, in the order in which the testbench takes them. The root
+    # path is selected in bank 0 row 0, so every element of the 40-item arrays is sent.
+    case.phase = 3
+    assert case.free_bank(0, ROOT_ID) == 0
+    case.select(0, ROOT_ID, 1, bank=0)
+    array = bytes([0x98, 40]) + bytes(range(1, 24)) + bytes(range(17))
+    documents = [array, b"\x05", b"\x06", b"\x07", b"\x08", b"\x09", case.encode(0, [1, [2, 3], {"k": 4}])]
+    for document in documents:
+        records = case.send(0, document)
+        assert not records[-1].dropped
+    assert len(beats(array)) == 3
+    return case.write()
+
+
+CASES = [make_workload, make_mixes, make_errors, make_resets, make_stalls, make_ring, make_review, make_limits]
 OUTPUT = Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else HERE
 
 if __name__ == "__main__":
