@@ -34,14 +34,19 @@ module lane_decoder #(
   localparam logic [3:0] CLASS_TAG = 4'd8;
 
   // lane stall
+  // A flush and owed lane-flushed records hold the steps but not the second
+  // stage, so the lookup of a step taken before the flush still starts, and
+  // its queue entry, which the records follow, can leave.
   logic stall;
+  logic steps_held;
   logic advance;
   logic nearly_full;
   logic has_room;
   logic [1:0] flushes_owed;
   logic       flushing_seen;
 
-  assign stall = lookup_hold || nearly_full || flushing_seen || flushes_owed != 2'd0;
+  assign stall = lookup_hold || nearly_full;
+  assign steps_held = stall || flushing_seen || flushes_owed != 2'd0;
   assign advance = !stall;
 
   // window
@@ -68,7 +73,7 @@ module lane_decoder #(
   lane_window u_window (
     .clk                    (clk),
     .reset                  (reset),
-    .stall                  (stall),
+    .stall                  (steps_held),
     .skip_document          (skip_document),
     .format_msgpack         (format_msgpack),
     .flushing               (flushing),
@@ -108,7 +113,7 @@ module lane_decoder #(
   logic active;
   logic document_end;
 
-  assign take = (step_valid || step_pending) && advance && !flushing;
+  assign take = (step_valid || step_pending) && !steps_held && !flushing;
   assign active = take && !skipping;
   assign document_end = take && step_document_end;
 
@@ -116,7 +121,7 @@ module lane_decoder #(
     if (reset || flushing) begin
       step_pending <= 1'b0;
     end else begin
-      step_pending <= (step_valid || step_pending) && stall;
+      step_pending <= (step_valid || step_pending) && steps_held;
     end
   end
 
@@ -491,7 +496,7 @@ module lane_decoder #(
 
   // The head was the window's first valid head one cycle before its step was
   // taken, so the delay counts from the cycle before the stamp.
-  assign run_here = stall ? 8'd0 : run + {7'd0, run != 8'd255};
+  assign run_here = steps_held ? 8'd0 : run + {7'd0, run != 8'd255};
   assign delay = cycle - flight_stamp[1] + 8'd1;
   assign total = {1'b0, flight_age[1]} + {1'b0, delay};
   assign measured = result_valid && flight_measure[1] && run_here > delay;

@@ -158,7 +158,10 @@ module record_queue (
   logic [2:0] entries_next;
 
   assign entries_next = entries + {2'd0, write_valid} - {2'd0, retire};
-  assign has_room = entries != 3'(DEPTH);
+  // A lane-flushed record never fills the queue, because a full queue holds
+  // the lane's second stage and with it the lookup of an entry ahead of the
+  // record.
+  assign has_room = entries < 3'(DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
