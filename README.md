@@ -48,8 +48,10 @@ the sign-off run named above unless the row names a project script.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained throughput, four lanes | 64 bytes a cycle (63.9 measured) | 63.96 | bench `workload`; run 13 sign-off |
-| 17-byte items, one lane | 16 bytes a cycle | 16.01 | bench `item17`, run 13 sign-off |
-| Key decision from the first valid head | 7 core cycles | 5 | bench `review` (KEY_DELAY), run 13 sign-off |
+| 17-byte items, one lane | 16 bytes a cycle | 16.01, counted as 16-byte input beats taken over the core cycles of a long run of such items, so the FIFO's fill can lift it above the 16 bytes a cycle that the window rule retires (16 items in 17 cycles) | bench `item17`, run 14 sign-off |
+| One-item documents, one lane | one item a cycle | 1.000 documents a core cycle (two-item documents 2.000 cycles each) | bench `limits`, run 14 sign-off |
+| Key decision from the head's first byte in the window (requirements, Risks) | 7 core cycles | **missed**: 14 at most in the review run's keyed documents, 20 behind 15 one-byte items (KEY_DELAY 0x1405), the worst case of the window rule while the window is fed | bench `review` and `limits`, run 14 sign-off |
+| Key decision from the first valid head (the design's own bound) | 7 core cycles | 5 | bench `review` (KEY_DELAY), run 14 sign-off |
 | Setup, routed, `func` | 0 ps | +20.8 ps SS, +180.0 ps TT, +234.1 ps FF, TNS 0 | run 13 sign-off |
 | Hold, routed, `func` | 0 ps | +23.2 ps SS, +14.5 ps TT, +5.6 ps FF | run 13 sign-off |
 | Setup and recovery, routed, `shift` | 0 ps | +4.41 ns SS, +4.48 ns TT, +4.52 ns FF, TNS 0 | run 13 sign-off |
