@@ -449,7 +449,7 @@ The block has 16 scan chains, from ``scan_in[k]`` on the west edge to
 the next has a lockup latch at that point. The chains are rebuilt on every run
 and listed by the clock tree stage in ``reports/scan_chains_cts.txt``, with
 each element's position, domain and kind. Their lengths and polarity must be
-taken from the list of the run that the views come from. On run 13 they were:
+taken from the list of the run that the views come from. On run 14 they were:
 
 .. list-table::
    :header-rows: 1
@@ -459,28 +459,33 @@ taken from the list of the run that the views come from. On run 13 they were:
      - Lockup latches
      - Domains, in shift order
      - ``scan_out`` against ``scan_in``
-   * - 0 to 2
-     - 1,402 each
+   * - 0 to 10
+     - 1,450 each
      - 0
      - ``core_clk``
      - not inverted
-   * - 3 to 13
-     - 1,401 each
+   * - 11 and 12
+     - 1,449 each
      - 0
      - ``core_clk``
      - inverted
-   * - 14
-     - 1,401
+   * - 13
+     - 1,449
      - 1
      - ``core_clk``, then ``fab_clk``
      - inverted
+   * - 14
+     - 1,449
+     - 0
+     - ``fab_clk``
+     - inverted
    * - 15
-     - 1,401
+     - 1,449
      - 1
      - ``fab_clk``, then ``ring_clk``
      - inverted
 
-Run 13 has 22,419 scan flops and 2 lockup latches in all.
+Run 14 has 23,195 scan flops and 2 lockup latches in all.
 
 In test, ``test_mode`` is held high throughout. It makes each synchronized
 reset follow its own pin and has no other effect. ``scan_en`` is high to

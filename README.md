@@ -146,7 +146,15 @@ them, with nothing open; not applicable: frozen, antenna, levels, faults).
 
 ## Unmet and open
 
-Release 1.1 meets its targets. What stays open:
+Release 1.2 misses one requirement. A key that fits in the window with its
+head must get its column decision within 7 core cycles of its head entering
+the window (requirements, Risks). The item step takes the heads of a window
+in turn, so a key behind up to 15 one-byte items waits that long before its
+lookup starts, and its decision comes up to 20 cycles after its head entered
+the window. The design's own bound, 7 cycles from the cycle in which the head
+becomes the window's first valid head, is met with 5.
+
+What stays open:
 
 - The functional hold buffers (517) face a mean capture-over-launch clock
   skew of 62 ps at FF, and the memory ones (297) the macros' 50 ps hold time
@@ -160,19 +168,21 @@ Release 1.1 meets its targets. What stays open:
 - The test that lets every ECO round route in one attempt assumes that the
   router computes the access points stored in the database.
 
-The mutant check passes (26 of 30 and 14 of 20 caught are needed), and both
-the release 1.0 rebuild and run 13 left three survivors that no test catches:
+The mutant check passes (26 of 30 and 14 of 20 caught are needed), and it
+leaves three survivors that no test catches, the same three as in release
+1.1 under new numbers:
 
 | Mutant | Place | Why no test catches it |
 |---|---|---|
-| 9 | `rtl/flush_handshake.sv:59`, lane 1's `flushing` stuck at 0 | The flag only gates FIFO writes. With it stuck, a beat taken in the cycle before a core-requested flush is written to FIFO address 0 (and a last beat to document-end entry 0) while both write pointers are held at zero, and the first beat and document end after the flush overwrite them before the read side can see them, so no output changes. The `core_reset` run meets this case four times. |
+| 8 | `rtl/flush_handshake.sv:60`, lane 1's `flushing` stuck at 0 on the fab side | The flag only gates FIFO writes. With it stuck, a beat taken in the cycle before a core-requested flush is written to FIFO address 0 (and a last beat to document-end entry 0) while both write pointers are held at zero, and the first beat and document end after the flush overwrite them before the read side can see them, so no output changes. The `core_reset` run meets this case four times. |
 | 17 | `rtl/clock_gate.sv:8`, `fab_clk` inverted at the gate of lane 2's document-end entry 1 | The entry then captures on the falling edge, half a cycle early. Its data and enable come only from `fab_clk` registers, so it captures the same value, and the core side reads it only after its pointer has crossed the domains several cycles later. |
-| 105 | `rtl/record_queue.sv:305`, `sequence_next[25]` stuck at 0 | The fault shows first in the end record of document 2^25 after a flush, and no register presets the number. The fastest legal stream of one-beat documents closes about 0.62 documents a core cycle, so a run would need about 54 million core cycles (about 16 minutes of simulation), against 40 s for all runs together. |
+| 104 | `rtl/record_queue.sv:308`, lane 0's `sequence_next[25]` stuck at 0 | The fault shows first in the end record of document 2^25 after a flush, and no register presets the number. The fastest legal stream of one-beat documents closes one document a core cycle, so a run would need about 34 million core cycles, about 17 minutes at the bench's speed in the `limits` run (168,045 core cycles in 5.0 s), against 40 s for all runs together. |
 
-For 9 and 17, a copy of the testbench that hashes every output at every clock
+For 8 and 17, a copy of the testbench that hashes every output at every clock
 edge gave the same hashes with and without the mutant in the `core_reset`,
 `fab_reset` and `stalls` runs, at several core clock periods and with
-irregular `fab_clk` phases, and caught two other mutants. The copy is not
+irregular `fab_clk` phases, and caught two other mutants. That was done on
+release 1.1's RTL and not repeated on release 1.2's. The copy is not
 committed.
 
 ## Layout of the repository
