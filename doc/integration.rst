@@ -16,9 +16,10 @@ Views
 -----
 
 ``make`` builds every view from a clean checkout under ``build/flow/``. The
-views handed off are those of release 1.1 (tag ``v1.1``), built by run 13
-from the flow of commit e357ca1, which the whole sign-off passed. Changes from release 1.0 are listed at the
-end of these notes.
+views handed off are those of release 1.2 (tag ``v1.2``), built by run 14
+from the RTL of commit e88b9e0 with release 1.1's flow, which the whole
+sign-off passed. Changes from release 1.1 are listed at the end of these
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +99,8 @@ Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
 die from its edge. Neighbouring pins are at least 0.096 um apart, centre to
 centre, which is two routing tracks of M4 or M5. Positions are given from the
 die's south-west corner, as x on the north and south edges and as y on the
-west and east edges. The table is read from the abstract of the routed run 13
-block, whose pins and straps are the same as runs 8 to 12's (the abstract is
+west and east edges. The table is read from the abstract of the routed run 14
+block, whose pins and straps are the same as runs 8 to 13's (the abstract is
 unchanged from release 1.0's, byte for byte).
 
 .. list-table::
@@ -214,7 +215,7 @@ and the chip feeds each strap at its north and south ends.
 The static IR drop from the block's own M7 pins to its cells is given below
 for both ways of feeding the straps. Sign-off feeds the pins along their whole
 length. ``scripts/ir_end_fed.py`` feeds them only at the straps' ends, which is
-how the chip connects. The figures are run 13's, at TT (0.70 V) on the
+how the chip connects. The figures are run 14's, at TT (0.70 V) on the
 workload.
 
 .. list-table::
@@ -224,11 +225,11 @@ workload.
      - ``VDD``
      - ``VSS``
    * - fed along the M7 pins (sign-off)
-     - 1.63% (11.4 mV)
-     - 0.79% (5.6 mV)
+     - 1.34% (9.4 mV)
+     - 1.17% (8.2 mV)
    * - fed only at the M7 straps' north and south ends (``scripts/ir_end_fed.py``)
-     - 2.78% (19.48 mV)
-     - 2.76% (19.31 mV)
+     - 2.78% (19.46 mV)
+     - 2.76% (19.30 mV)
 
 The chip's own drop from its supply to the block's pins adds to the block's
 figure. The specification's limit of 3% per rail applies to that sum, so the
@@ -272,7 +273,7 @@ than the registers. ``ring_clk`` clocks no memory.
 
 The insertion delays below run from the clock pin to the register and memory
 clock pins. They come from ``scripts/clock_insertion.tcl``
-(``make clock-insertion``) on the final run 13 database with the extracted
+(``make clock-insertion``) on the final run 14 database with the extracted
 wires and without derates, so that they add to the chip's tree as plain delays. The
 skew is the spread over every sink of the clock.
 
@@ -290,58 +291,58 @@ skew is the spread over every sink of the clock.
      - Skew
    * - ``core_clk``
      - SS
-     - 253.4
-     - 291.8
-     - 330.2
-     - 236.0
-     - 243.0
-     - 247.4
-     - 94.2
+     - 242.0
+     - 290.4
+     - 320.4
+     - 229.6
+     - 241.0
+     - 253.1
+     - 90.8
    * - ``core_clk``
      - FF
-     - 165.6
-     - 192.1
-     - 233.9
-     - 159.4
-     - 166.1
-     - 169.9
-     - 74.5
+     - 156.5
+     - 190.8
+     - 218.6
+     - 154.9
+     - 165.0
+     - 175.6
+     - 63.7
    * - ``fab_clk``
      - SS
-     - 256.2
-     - 289.3
-     - 319.3
-     - 220.3
-     - 235.3
-     - 253.3
-     - 99.1
+     - 265.7
+     - 304.7
+     - 378.7
+     - 233.1
+     - 248.8
+     - 259.7
+     - 145.6
    * - ``fab_clk``
      - FF
-     - 160.9
-     - 188.5
-     - 223.3
-     - 145.1
-     - 156.9
-     - 172.8
-     - 78.2
+     - 168.6
+     - 195.6
+     - 261.5
+     - 151.8
+     - 163.4
+     - 172.7
+     - 109.8
    * - ``ring_clk``
      - SS
-     - 272.9
-     - 285.3
-     - 327.3
+     - 288.6
+     - 313.2
+     - 333.2
      - \-
      - \-
      - \-
-     - 54.4
+     - 44.6
    * - ``ring_clk``
      - FF
-     - 176.4
-     - 192.8
-     - 227.6
+     - 190.4
+     - 213.7
+     - 235.0
      - \-
      - \-
      - \-
-     - 51.2
+     - 44.6
 
 Port budgets
 ------------
@@ -547,24 +548,28 @@ Capture cycles (``scan_en`` low with ``test_mode`` high) have no constraints
 of their own. Their data paths are the functional ones, which the functional
 mode times at the functional clock rates.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 has the same RTL, outline, pins, macro places and power grid as
-release 1.0. Its abstract is the same file, byte for byte, so the chip's
+Release 1.2 mends four faults of release 1.1's RTL and is laid out again from
+synthesis on the same outline, pins, macro places and power grid. Its
+abstract is the same file as release 1.1's, byte for byte, so the chip's
 floorplan and routing need no change. The following differ:
 
-* The timing models (``release/docdec_ss.lib``, ``release/docdec_ff.lib``)
-  carry the new clock insertion delays and port arcs, and the chip's timing
-  must read them.
-* ``fab_clk`` reaches its registers later. Its root is delayed to the other
-  clocks' mean arrival, so the registers' mean insertion at SS rose from
-  218.8 to 289.3 ps and at FF from 146.7 to 188.5 ps (table under Clocks).
-  The chip's ``fab_clk`` tree must be balanced to the new figures.
-* The scan chains keep their ends, lengths and lockup latches, but their
-  flops are ordered again inside each chain piece. Test patterns must be
-  generated from the chain list of release 1.1's build.
-* The GDS, netlist and parasitics come from a new route, with 6,533 fewer
-  hold buffers, and the static IR drop given under Power follows from the
-  lower standard-cell power.
-
+* A lane takes one one-item document a core cycle, and its FIFO holds 16
+  document ends (8 before).
+* KEY_DELAY bits 15:8 count the cycles exactly up to 255, where a wait of 15
+  cycles in the window read 255 before.
+* Every flush gives its own lane-flushed record, and FLUSHES counts each. A
+  lane owes at most three, and a further flush keeps its ``laneN_tready`` low
+  until one has left.
+* A core reset near the end of a ring access no longer turns a lane stop's
+  bad-address answer into done.
+* The timing models (``release/docdec_ss.lib``, ``release/docdec_ff.lib``),
+  the GDS, netlist and parasitics are new, and the chip's timing must read
+  the new models. The insertion delays under Clocks changed, ``fab_clk``'s
+  registers most (mean 304.7 ps at SS against 289.3 ps, skew 145.6 ps
+  against 99.1 ps).
+* The scan chains hold 23,195 flops (22,419 before) in chains of 1,449 to
+  1,450. Test patterns must be generated from the chain list of release
+  1.2's build.

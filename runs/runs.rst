@@ -174,3 +174,14 @@ figure that the stage does not give.
      - 0
      - 0
      - r14_run13.rst
+   * - 14
+     - e88b9e0 RTL, flow e357ca1
+     - whole sign-off (SIGNOFF PASS), release 1.2
+     - 133,947
+     - 20,540
+     - 15.8 / 90.9
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - r15_run14.rst
