@@ -436,8 +436,9 @@ from each pin to its synchronizer.
 
 ``laneN_tready`` stays low from the first ``fab_clk`` edge of a fab reset, and
 from the fourth ``fab_clk`` edge of a core reset until the table clear has
-ended. A lane whose output is held owes at most three lane-flushed records,
-and a further flush then keeps its ``laneN_tready`` low until one has left. The column writer must
+ended. A lane-flushed record waits for room in its lane's record queue. While
+three wait, a further flush keeps ``laneN_tready`` low until records of that
+lane leave on ``col``. The column writer must
 discard a lane's open documents when it sees that lane's lane-flushed record.
 The cycle-level behaviour is specified in the docdec interface specification
 (Resets).
@@ -523,9 +524,9 @@ specification (Register ring). In short:
 * An unknown address, or a write to a read-only register, is answered bad
   address. While the core domain is in reset or clearing, every lane address
   is answered busy.
-* A core reset that falls less than three ``ring_clk`` cycles before a lane
-  stop sends its response leaves that response as the core gave it. A write
-  so answered done has been undone by the reset.
+* A core reset whose domain enters reset less than three ``ring_clk`` cycles
+  before a lane stop sends its response leaves that response as the core gave
+  it. A write so answered done has been undone by the reset.
 * After a core reset the path tables are empty, FORMAT is CBOR and the
   counters are 0, so the master must load the tables and formats again.
 * After a ring reset in mid-frame, the master repeats a write whose response
@@ -560,9 +561,8 @@ floorplan and routing need no change. The following differ:
   document ends (8 before).
 * KEY_DELAY bits 15:8 count the cycles exactly up to 255, where a wait of 15
   cycles in the window read 255 before.
-* Every flush gives its own lane-flushed record, and FLUSHES counts each. A
-  lane owes at most three, and a further flush keeps its ``laneN_tready`` low
-  until one has left.
+* Every flush gives its own lane-flushed record, and FLUSHES counts each
+  (see Resets).
 * A core reset near the end of a ring access no longer turns a lane stop's
   bad-address answer into done.
 * The timing models (``release/docdec_ss.lib``, ``release/docdec_ff.lib``),

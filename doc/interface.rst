@@ -365,9 +365,10 @@ per lane from 0, and the number restarts at 0 after every flush.
 After every flush of a lane (see Resets) the lane sends one lane-flushed
 record before any record of a later document. Its sequence number is 0. A
 column writer discards all open documents of that lane when it sees it. A
-lane owes at most three lane-flushed records. While it owes three, a further
-flush does not end, and ``laneN_tready`` stays low, until one of them has been
-sent.
+lane-flushed record waits for room in the lane's record queue, which takes one
+while it holds fewer than four of its five entries. At most three records wait
+for room. While three wait, a further flush does not end, and
+``laneN_tready`` stays low, until records of that lane leave on ``col``.
 
 Column output
 -------------
@@ -537,8 +538,8 @@ lane sends one lane-flushed record.
        tables, FORMAT and counters keep their values. The host must restart
        each lane at a document's first beat. ``laneN_tready`` rises once the
        handshake ends, within 40 ``core_clk`` and 40 ``fab_clk`` cycles of the
-       end of the reset, unless the lane owes three lane-flushed records (see
-       Column records).
+       end of the reset, unless three lane-flushed records of the lane wait
+       for room (see Column records).
    * - core
      - ``col_tvalid`` is low from the first ``core_clk`` edge and every record
        in the block is lost. A record cut by the reset is not completed, so
@@ -563,9 +564,9 @@ lane sends one lane-flushed record.
 
 A lane stop sees the core reset and the table clear through synchronizers. An
 access that meets either of them, or a core reset that falls during an
-access, is answered busy and has no effect. A core reset that falls less than
-three ``ring_clk`` cycles before the lane stop sends its response leaves the
-response as the core gave it, and a write so answered done is undone by the
+access, is answered busy and has no effect. A core reset whose domain enters reset
+less than three ``ring_clk`` cycles before the lane stop sends its response
+leaves the response as the core gave it, and a write so answered done is undone by the
 reset with the tables, FORMAT and the counters. A write answered busy must be
 repeated by the host once STATUS bit 0 is clear.
 

@@ -97,8 +97,8 @@ flow; the release commit adds the run's records, its timing models in
 - The document-end sideband held 8 entries, which carried one-beat documents
   at 0.617 a core cycle. It now holds 16 and carries one a cycle.
 - A second flush while the lane-flushed record of the first waited for room
-  gave one record. The decoder now counts up to three owed records, a further
-  flush waits for one of them to leave, and the owed records hold the steps
+  gave one record. Up to three records now wait for room in the record queue,
+  a further flush waits while three do, and the waiting records hold the steps
   but not the lookups of steps taken before the flush.
 - A core reset near the end of a ring access could turn a bad-address answer
   into done with stale data. The lane's answer now has no reset, and after a
