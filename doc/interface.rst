@@ -95,7 +95,9 @@ holds 128 beats and at most 16 document ends, enough for one one-item
 document a core cycle at the rated clocks. ``laneN_tready`` is a register
 output, so the FIFO stops a beat early, and a lane whose FIFO is drained by the
 core side holds ``laneN_tready`` high. A lane held by a full record queue
-takes 136 beats of a long document before ``laneN_tready`` falls.
+takes 136 beats of a long document whose own records fill the queue before
+``laneN_tready`` falls, and 134 of a long document behind a one-beat document
+whose records fill it.
 
 Documents
 ---------
@@ -274,17 +276,24 @@ entry to the other bank when both rows are taken.
 
 A key that lies in one window with its head has its column decision within 7
 core cycles of the cycle in which its head becomes the window's first valid
-head, in every stretch of cycles in which the lane is not held by a ring table
-access or a full record queue. The decision cycle is the cycle in which the
+head, in every stretch of cycles in which the lane is not held. A lane is
+held by a ring table access, by a full record queue and while a lane-flushed
+record waits for room in the queue. The decision cycle is the cycle in which the
 lane registers the match result. Register KEY_DELAY reports the largest delay
 seen, under this definition and from the cycle in which the head's first
-byte entered the 16-byte window. It takes only keys that lie in one window
-with their head, and no decision that met a held cycle.
+byte entered the 16-byte window. The second count leaves out the cycles in
+which the lane is held. It takes only keys that lie in one window with their
+head, and no decision that met a held cycle.
 
 The window takes its heads one a cycle, so a head waits in the window for
 the items ahead of it. Behind 15 one-byte items it waits 15 cycles, and its
 decision then comes 20 cycles after its first byte entered the window. A head
-waits longer when the window waits for input bytes.
+waits longer when the window waits for input bytes. The window reads 24
+bytes of a document, the 16 whose heads it takes and 8 that follow. It takes
+a document's first 24 bytes, or all of a shorter one, once they have reached
+the core side and the window has finished the previous document, unless the
+lane is held. It steps only while the lane holds at least the 16 bytes of the
+document that follow the 24, or the document's last byte.
 
 Column records
 --------------
