@@ -344,6 +344,11 @@ skew is the spread over every sink of the clock.
      - \-
      - 44.6
 
+The latest ``fab_clk`` registers (357 to 379 ps at SS) are the first stages
+of the flush-acknowledge synchronizers of lanes 0, 1 and 3. They stand beside
+their ``core_clk`` source, about 80 um from the other ``fab_clk`` registers.
+The next latest is at 334 ps.
+
 Port budgets
 ------------
 
@@ -386,8 +391,8 @@ Key decision latency
 A key's column decision comes 5 core cycles after its head becomes the
 window's first valid head, which KEY_DELAY bits 7:0 report. The requirements
 bound it at 7 core cycles from the head's first byte entering the window, and
-by that measure, which KEY_DELAY bits 15:8 report, the block misses the
-bound. The window takes its heads one a cycle, so a head waits behind the
+by that measure, which KEY_DELAY bits 15:8 report without the cycles in
+which the lane is held, the block misses the bound. The window takes its heads one a cycle, so a head waits behind the
 items ahead of it, up to 15 one-byte items, and its decision then comes 20
 cycles after its first byte entered the window (the testbench's limits run
 reads KEY_DELAY 0x1405 there). The keyed documents of the review run read 14

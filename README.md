@@ -170,15 +170,19 @@ What stays open:
 
 - The functional and memory hold buffers are limited by clock skew between
   leaves of unequal load and by the macros' 50 ps hold time
-  (`scripts/hold_limits.tcl`, on run 13's block in `runs/r14_run13.rst`; not
-  run again on run 14's).
+  (`scripts/hold_limits.tcl` at FF on run 14's block, in
+  `runs/r15_run14.rst`).
 - Detailed routing lost 4.7 ps of setup at SS against the global-route check
   in run 14 (27.8 ps in run 13), because the routed clock arrivals differ
   from their estimate. The functional ECO repairs setup to 12 ps; run 14
   routed at +15.4 ps and needed no setup repair.
 - The `fab_clk` registers' insertion delay spreads over 113 ps at SS in run
-  14 (63 ps in run 13), with the latest register at 378.7 ps. Every port and
-  timing check passed, and the cause was not traced.
+  14 (63 ps in run 13). The three latest registers are the first stages of
+  the flush-acknowledge synchronizers of lanes 0, 1 and 3, which the placer
+  put beside their `core_clk` source, about 80 um from their second stages.
+  Their paths to the second stages have at least 589 ps of slack at SS
+  (866 ps in lane 2, whose stages stand together), and every check passed,
+  but the flow does not keep a synchronizer's stages together.
 - The test that lets every ECO round route in one attempt assumes that the
   router computes the access points stored in the database.
 - No test reaches a KEY_DELAY field of 255, so the hold at 255 is read from
