@@ -336,6 +336,9 @@ module docdec_tb;
   bit tready_seen_low [LANES] = '{default: 0};
   longint ends_in [LANES] = '{default: 0};
 
+  // beats of the current document that may be offered, to pause a sender mid-document
+  int beat_limit [LANES] = '{default: MAX_BEATS};
+
   // rate on a long run of 17-byte items
   int measure_state [LANES] = '{default: 0};
   int measure_beat [LANES] = '{default: 0};
@@ -439,7 +442,7 @@ module docdec_tb;
       end
       if (pending && active[lane]) begin
         // held until taken
-      end else if (active[lane] && $urandom_range(99) >= gap_percent[lane]) begin
+      end else if (active[lane] && current_beat[lane] < beat_limit[lane] && $urandom_range(99) >= gap_percent[lane]) begin
         logic [147:0] beat;
         beat = beat_of(current_doc[lane], current_beat[lane]);
         lane_tdata[lane] <= beat[127:0];
@@ -1036,21 +1039,22 @@ module docdec_tb;
     wait_core_idle();
   endtask
 
+  // The process that calls $finish runs on to its next wait under Verilator, so the verdict
+  // is taken from the failure count alone and never reads BENCH PASS after a failure.
   task automatic finish();
     drain(20000);
-    if (failures > 0) begin
-      $display("BENCH FAIL: %0d failures", failures);
-      $finish;
+    if (failures == 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (send_queue[lane].size() != 0 || expected_doc[lane].size() != 0) fail($sformatf("lane %0d not drained", lane));
+      end
+      if (ring_frames.size() != 0) fail("ring frame came unasked");
+      if (pass_checks < 100) fail("pass-through not checked");
+      $display("%0d records and %0d units checked, %0d ring accesses, %0d pass-through cycles", records_checked,
+               units_out, ring_accesses, pass_checks);
+      $display("column writer: %0d value records committed, %0d discarded", committed_records, discarded_records);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (send_queue[lane].size() != 0 || expected_doc[lane].size() != 0) fail($sformatf("lane %0d not drained", lane));
-    end
-    if (ring_frames.size() != 0) fail("ring frame came unasked");
-    if (pass_checks < 100) fail("pass-through not checked");
-    $display("%0d records and %0d units checked, %0d ring accesses, %0d pass-through cycles", records_checked,
-             units_out, ring_accesses, pass_checks);
-    $display("column writer: %0d value records committed, %0d discarded", committed_records, discarded_records);
-    $display("BENCH PASS");
+    if (failures > 0) $display("BENCH FAIL: %0d failures", failures);
+    else $display("BENCH PASS");
     $finish;
   endtask
 
@@ -1788,7 +1792,11 @@ module docdec_tb;
     if (part inside {"all", "rate"}) document_rate();
     if (part inside {"all", "answers"}) reset_answers();
     if (part inside {"all", "flushes"}) owed_flushes();
-    if (!(part inside {"all", "key_delay", "rate", "flushes", "answers"})) fail({"unknown part ", part});
+    if (part inside {"all", "key_delay_top"}) key_delay_top();
+    if (part inside {"all", "held_beats"}) held_beats();
+    if (!(part inside {"all", "key_delay", "rate", "flushes", "answers", "key_delay_top", "held_beats"})) begin
+      fail({"unknown part ", part});
+    end
   endtask
 
   // Maps whose last key waits 1 to 15 cycles in the window, one at a time with KEY_DELAY
@@ -2039,6 +2047,139 @@ module docdec_tb;
       fail($sformatf("%0d of %0d accesses to unknown or read-only registers answered done under a core reset",
                      forbidden, 3 * steps));
     end
+  endtask
+
+  // A key behind twelve selected elements, first with nothing held. A fed lane decides a key
+  // 5 cycles after its head becomes the first valid head, so bits 15:8 read the window wait
+  // plus 5. Then a stalled column output holds the lane for 1000 cycles while the key waits.
+  // Lane 1's blocker fills the merge first, so lane 0 stops on its own queue well before the
+  // key, and the key's head becomes the first valid head only after the release. Bits 15:8
+  // leave out the held cycles and again read the window wait plus bits 7:0.
+  task automatic key_delay_top();
+    doc_list docs = listing(4);
+    int window_wait = doc_key_wait(docs[1]);
+    logic [63:0] delay;
+    logic [15:0] expected;
+    longint ends;
+    longint first_beats;
+    int waited = 0;
+    run_ring(4, BEFORE);
+
+    // unheld
+    ring_write(0, KEY_DELAY, 64'd0);
+    send_queue[0].push_back(docs[1]);
+    drain(2000);
+    ring_read(0, KEY_DELAY, delay);
+    $display("lane 0 KEY_DELAY %04h after a key with a window wait of %0d", delay[15:0], window_wait);
+    if (delay != 64'({8'(5 + window_wait), 8'd5})) begin
+      fail($sformatf("lane 0 KEY_DELAY %0h after a key with a window wait of %0d, expected %04h", delay, window_wait,
+                     {8'(5 + window_wait), 8'd5}));
+    end
+
+    // held for 1000 core cycles
+    ring_write(0, KEY_DELAY, 64'd0);
+    @(negedge core_clk);
+    col_tready = 1'b0;
+    send_queue[1].push_back(docs[0]);
+    repeat (100) @(posedge core_clk);
+    ends = ends_in[0];
+    send_queue[0].push_back(docs[1]);
+    while (ends_in[0] == ends) @(posedge core_clk);
+    repeat (1000) @(posedge core_clk);
+    @(negedge core_clk);
+    col_tready = 1'b1;
+    drain(2000);
+    ring_read(0, KEY_DELAY, delay);
+    $display("lane 0 KEY_DELAY %04h after a key held 1000 cycles in the window", delay[15:0]);
+    expected = {delay[7:0] + 8'(window_wait), delay[7:0]};
+    if (delay[7:0] == 0 || delay[7:0] > 7 || delay != 64'(expected)) begin
+      fail($sformatf("lane 0 KEY_DELAY %0h after a key held 1000 cycles in the window, expected %04h", delay, expected));
+    end
+
+    // Input wait. Two beats give the window the key and the 24 bytes that it loads, but not
+    // the 16 bytes after them that it needs to step. Nothing holds the lane, so the key ages
+    // through the pause and bits 15:8 stop at 255.
+    ring_write(0, KEY_DELAY, 64'd0);
+    first_beats = beats_in[0];
+    beat_limit[0] = 2;
+    send_queue[0].push_back(docs[2]);
+    while (beats_in[0] - first_beats < 2) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100) fail("lane 0 did not take the first two beats with tready high");
+    end
+    repeat (300) @(posedge core_clk);
+    ring_read(0, KEY_DELAY, delay);
+    $display("lane 0 KEY_DELAY %04h with the window waiting for input", delay[15:0]);
+    if (delay != 0) fail($sformatf("lane 0 KEY_DELAY %0h before the window could step, expected 0", delay));
+    repeat (300) @(posedge core_clk);
+    if (beats_in[0] - first_beats != 2 || !lane_tready[0] || !col_tready) fail("lane 0 input wait not as set up");
+    beat_limit[0] = MAX_BEATS;
+    drain(2000);
+    ring_read(0, KEY_DELAY, delay);
+    $display("lane 0 KEY_DELAY %04h after a key waited for input in the window", delay[15:0]);
+    if (delay[15:8] != 8'hFF || delay[7:0] == 0 || delay[7:0] > 7 || delay[63:16] != 0) begin
+      fail($sformatf("lane 0 KEY_DELAY %0h after a key waited for input in the window, expected ff01 to ff07", delay));
+    end
+    check_counters();
+  endtask
+
+  // Beats of a document that lane 0 takes before its tready falls, read on falling edges
+  // where both are settled. tready must then stay low for 2000 cycles.
+  task automatic held_count(int doc, output longint taken);
+    longint first_beats = beats_in[0];
+    int low = 0;
+    int waited = 0;
+    taken = -1;
+    send_queue[0].push_back(doc);
+    while (low < 2000) begin
+      @(negedge fab_clk);
+      waited++;
+      if (waited > 4000) fail("lane0_tready never fell with the lane held");
+      if (taken < 0 && !lane_tready[0]) taken = beats_in[0] - first_beats;
+      if (taken >= 0) begin
+        if (lane_tready[0]) fail("lane0_tready rose again while the lane was held");
+        low++;
+      end
+    end
+  endtask
+
+  // Lane 0 is held by a full record queue in two ways while a document of 160 beats is
+  // offered at full rate: by the document's own first records, and by a one-beat blocker
+  // ahead of it.
+  task automatic held_beats();
+    doc_list docs = listing(5);
+    longint taken [2];
+    run_ring(5, BEFORE);
+
+    // held by its own records
+    @(negedge core_clk);
+    col_tready = 1'b0;
+    held_count(docs[2], taken[0]);
+    $display("lane 0 held by the records of its document: %0d beats of a %0d-beat document taken", taken[0],
+             doc_beats(docs[2]));
+    $display("FIGURE held_lane_beats_own %0d", taken[0]);
+    if (taken[0] != 136) fail($sformatf("lane 0 took %0d beats of a long document held by its records, expected 136",
+                                        taken[0]));
+    @(negedge core_clk);
+    col_tready = 1'b1;
+    drain(20000);
+
+    // held by a blocker
+    @(negedge core_clk);
+    col_tready = 1'b0;
+    send_queue[0].push_back(docs[0]);
+    repeat (400) @(posedge core_clk);
+    if (active[0] || send_queue[0].size() != 0) fail("lane 0 blocker not taken");
+    held_count(docs[1], taken[1]);
+    $display("lane 0 held by a blocker: %0d beats of a %0d-beat document taken", taken[1], doc_beats(docs[1]));
+    $display("FIGURE held_lane_beats %0d", taken[1]);
+    if (taken[1] != 134) fail($sformatf("lane 0 took %0d beats of a long document behind a blocker, expected 134",
+                                        taken[1]));
+    @(negedge core_clk);
+    col_tready = 1'b1;
+    drain(20000);
+    check_counters();
   endtask
 
   initial begin

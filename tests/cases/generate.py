@@ -52,7 +52,8 @@ LOOSE = 1 << 5        # dropped, so only a prefix of its value records may be se
 CUT = 1 << 6          # cut by a reset after its first selected field
 PACED = 1 << 7        # the core cycle of its end record is kept, to time a run of documents
 # bits 11:8 of the first listing of a document with alternatives hold their number, and
-# bits 15:12 of a document of the limits case's first phase the largest window wait of its keys
+# bits 15:12 of the limits case's phase 0 documents and of the first lane 0 document of its
+# phase 4 the largest window wait of their keys
 
 # info.hex words, in this order
 INFO_FIELDS = ["stack_depth", "phases", "docs", "beats", "units", "ring", "window_cycles", "dense_window_cycles",
@@ -846,8 +847,9 @@ def make_review():
     return case.write()
 
 
-# KEY_DELAY at its longest window wait, one-item documents at one a cycle, and flushes that
-# leave lane-flushed records owed
+# KEY_DELAY at its longest window wait, with a key held in the window and with a key that
+# waits for input, one-item documents at one a cycle, flushes that leave lane-flushed
+# records owed, and a long document offered to a held lane
 
 def make_limits():
     case = Case("limits", seed=88, formats=(False, False, False, False))
@@ -885,6 +887,39 @@ def make_limits():
         records = case.send(0, document)
         assert not records[-1].dropped
     assert len(beats(array)) == 3
+
+    # A key behind twelve selected array elements, in the window from the document start,
+    # so that a stalled column output holds the lane while the key waits. The root row is
+    # written again because the testbench may run this phase alone. Lane 1 sends its own
+    # blocker first, whose records fill the merge, so lane 0 stops well before the key.
+    case.phase = 4
+    case.raw_entry(0, 0, bank_row(ROOT_ID, 0), case.lanes[0].banks[0][bank_row(ROOT_ID, 0)])
+    case.select(1, ROOT_ID, 2, bank=0)
+    blocker = bytes([0x8F]) + bytes(range(1, 16))
+    assert len(case.send(1, blocker)) == 16
+    document = bytes([0x8D]) + bytes(range(1, 13)) + bytes([0xA1, 0x61, 0x65, 0xF5])
+    case.lanes[0].max_key_wait = 0
+    records = case.send(0, document)
+    wait = case.lanes[0].max_key_wait
+    assert len(records) == 13 and document.index(0x61) == 14 and wait == 14
+    case.docs[-1] = case.docs[-1][:2] + (wait << 12,) + case.docs[-1][3:]
+
+    # A keyed document of six beats whose first two are sent alone, so that the window loads
+    # the key but cannot step. Its text is fixed so that phase 5 draws the same texts.
+    assert case.select(0, case.key(0, ROOT_ID, "k"), 3)
+    waiting = case.encode(0, {"k": "".join(chr(0x61 + index % 26) for index in range(88))})
+    records = case.send(0, waiting)
+    assert len(records) == 7 and waiting.index(b"k") == 2 and len(beats(waiting)) == 6
+
+    # Documents of 160 beats for the held lane: one with nothing selected, sent behind the
+    # blocker on lane 0, and one whose first beat holds 15 selected elements of its own.
+    case.phase = 5
+    case.raw_entry(0, 0, bank_row(ROOT_ID, 0), case.lanes[0].banks[0][bank_row(ROOT_ID, 0)])
+    long = case.encode(0, {"pad": text(case.random, 2552)})
+    own = bytes([0x90]) + bytes(range(1, 16)) + case.encode(0, text(case.random, 2541))
+    assert len(case.send(0, blocker)) == 16 and len(beats(blocker)) == 1
+    assert len(case.send(0, long)) == 1 and len(beats(long)) == 160
+    assert len(case.send(0, own)) == 175 and len(beats(own)) == 160
     return case.write()
 
 
