@@ -138,7 +138,56 @@ worst paths are in ``runs/r15_worst_paths.txt``.
    hold, worst of both modes, FF   +5.3 ps                +5.0 ps
    clock slew at TT                45.70 ps               39.26 ps
 
-Not done: ``signoff run --release`` was not run on this build, and
-``scripts/hold_limits.tcl`` was not run on it. The ``fab_clk`` registers'
-insertion delay at SS spreads over 113 ps (run 13: 63 ps) up to 378.7 ps;
-the cause was not traced.
+Release run
+-----------
+
+With the clone moved to 674a174 (documents only since 3234b92),
+``signoff run signoff/docdec.toml -D flow=build/flow --release -j 12`` with
+an output folder of its own ran on the same build:
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS docdec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+What limits the remaining hold buffers
+--------------------------------------
+
+``scripts/hold_limits.tcl`` at FF on the final database
+(``reports/hold_limits_ff.txt``):
+
+.. code-block:: text
+
+   memory: 345 trees; means: capture 187.4, launch 174.0, adjust 8.5, skew 21.9, hold 50.0, data 60.5, buffers 41.4
+     307 of 345 trees' paths would have less than the 10 ps hold margin here without their buffers
+   functional: 634 trees; means: capture 233.7, launch 179.1, adjust 4.1, skew 58.8, hold 5.0, data 76.3, buffers 40.0
+     323 of 634 trees' paths would have less than the 10 ps hold margin here without their buffers
+
+The causes are those of run 13: the macros' 50 ps hold time against about
+60 ps of register to macro path, and a capture clock 59 ps later on average
+than the launch clock on the functional trees.
+
+``fab_clk`` insertion spread
+----------------------------
+
+The ``fab_clk`` registers' insertion delay at SS spreads over 113 ps (run 13:
+63 ps). Three registers make the tail, 22 to 44 ps beyond the next
+(334.4 ps):
+
+.. code-block:: text
+
+   378.7 u_lane3.u_fifo.u_write.u_core_sync.stage_first[0]_reg/CLK
+   359.5 u_lane0.u_fifo.u_write.u_core_sync.stage_first[0]_reg/CLK
+   356.9 u_lane1.u_fifo.u_write.u_core_sync.stage_first[0]_reg/CLK
+
+They are the first stages of the flush-acknowledge synchronizers. The placer
+put each beside its ``core_clk`` source (``u_laneN.u_fifo.core_acknowledge_reg``,
+y = 71 to 75 um), about 80 um south of its second stage and of the other
+``fab_clk`` registers (y = 150 to 165 um). The tree builder gave them a sparse
+leaf, and the flow's slow-net split at global route moved lane 3's to a buffer
+of its own fed from a third-level net about 190 um away (70.8 ps of wire at
+SS, 227 ps of slew at that buffer's input). Lane 2's first stage stands beside
+its second stage. The paths from the first to the second stages keep
+589.4 ps (lane 3), 672.5 ps (lane 1) and 705.1 ps (lane 0) of slack at SS,
+against 866.1 ps in lane 2, and every check passed. The flow does not keep a
+synchronizer's stages together, so the figures of a later layout may differ.

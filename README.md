@@ -93,7 +93,8 @@ flow; the release commit adds the run's records, its timing models in
 
 - The window kept the age of its positions in 15 counts, so KEY_DELAY bits
   15:8 read 255 after a 15-cycle wait. Each position now counts its own age
-  up to 255.
+  up to 255, and the `limits` run reads 0xFF05 after a key has waited for
+  input.
 - The document-end sideband held 8 entries, which carried one-beat documents
   at 0.617 a core cycle. It now holds 16 and carries one a cycle.
 - A second flush while the lane-flushed record of the first waited for room
@@ -122,8 +123,11 @@ flow; the release commit adds the run's records, its timing models in
 | Router markers; ECO route attempts | 0; 3 in the functional round | 0; 1 in every round | 0; 1 in every round |
 
 The block is signed off (SIGNOFF PASS, run 14), and `runs/signoff.csv` holds
-the run's figures. `signoff run --release` was not run on release 1.2's
-build.
+the run's figures. `signoff run signoff/docdec.toml -D flow=build/flow
+--release -j 12` on the same build, with the checkout at commit 674a174
+(documents changed since the tag), gave `SIGNOFF PASS docdec: 29 passed`
+(the release bars, the record check among them, with nothing open; not
+applicable: lock, frozen, antenna, levels, faults).
 
 Release 1.1 (run 13) changed the flow against release 1.0, and release 1.2
 keeps those changes. The flow
@@ -185,8 +189,6 @@ What stays open:
   but the flow does not keep a synchronizer's stages together.
 - The test that lets every ECO round route in one attempt assumes that the
   router computes the access points stored in the database.
-- No test reaches a KEY_DELAY field of 255, so the hold at 255 is read from
-  the RTL only. The `limits` run reaches 20.
 
 The mutant check passes (26 of 30 and 14 of 20 caught are needed), and it
 leaves three survivors that no test catches, the same three as in release
