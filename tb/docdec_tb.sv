@@ -2126,11 +2126,11 @@ module docdec_tb;
 
   // Beats of a document that lane 0 takes before its tready falls, read on falling edges
   // where both are settled. tready must then stay low for 2000 cycles.
-  task automatic held_count(int doc, output longint taken);
+  task automatic held_count(int doc, string holder, string figure, int expected);
     longint first_beats = beats_in[0];
+    longint taken = -1;
     int low = 0;
     int waited = 0;
-    taken = -1;
     send_queue[0].push_back(doc);
     while (low < 2000) begin
       @(negedge fab_clk);
@@ -2142,6 +2142,13 @@ module docdec_tb;
         low++;
       end
     end
+    $display("lane 0 held by %s: %0d beats of a %0d-beat document taken", holder, taken, doc_beats(doc));
+    $display("FIGURE %s %0d", figure, taken);
+    if (taken != expected) fail($sformatf("lane 0 took %0d beats of a long document held by %s, expected %0d", taken,
+                                          holder, expected));
+    @(negedge core_clk);
+    col_tready = 1'b1;
+    drain(20000);
   endtask
 
   // Lane 0 is held by a full record queue in two ways while a document of 160 beats is
@@ -2149,21 +2156,12 @@ module docdec_tb;
   // ahead of it.
   task automatic held_beats();
     doc_list docs = listing(5);
-    longint taken [2];
     run_ring(5, BEFORE);
 
     // held by its own records
     @(negedge core_clk);
     col_tready = 1'b0;
-    held_count(docs[2], taken[0]);
-    $display("lane 0 held by the records of its document: %0d beats of a %0d-beat document taken", taken[0],
-             doc_beats(docs[2]));
-    $display("FIGURE held_lane_beats_own %0d", taken[0]);
-    if (taken[0] != 136) fail($sformatf("lane 0 took %0d beats of a long document held by its records, expected 136",
-                                        taken[0]));
-    @(negedge core_clk);
-    col_tready = 1'b1;
-    drain(20000);
+    held_count(docs[2], "the records of its document", "held_lane_beats_own", 136);
 
     // held by a blocker
     @(negedge core_clk);
@@ -2171,14 +2169,7 @@ module docdec_tb;
     send_queue[0].push_back(docs[0]);
     repeat (400) @(posedge core_clk);
     if (active[0] || send_queue[0].size() != 0) fail("lane 0 blocker not taken");
-    held_count(docs[1], taken[1]);
-    $display("lane 0 held by a blocker: %0d beats of a %0d-beat document taken", taken[1], doc_beats(docs[1]));
-    $display("FIGURE held_lane_beats %0d", taken[1]);
-    if (taken[1] != 134) fail($sformatf("lane 0 took %0d beats of a long document behind a blocker, expected 134",
-                                        taken[1]));
-    @(negedge core_clk);
-    col_tready = 1'b1;
-    drain(20000);
+    held_count(docs[1], "a blocker", "held_lane_beats", 134);
     check_counters();
   endtask
 
