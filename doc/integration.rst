@@ -391,12 +391,13 @@ Key decision latency
 A key's column decision comes 5 core cycles after its head becomes the
 window's first valid head, which KEY_DELAY bits 7:0 report. The requirements
 bound it at 7 core cycles from the head's first byte entering the window, and
-by that measure, which KEY_DELAY bits 15:8 report without the cycles in
-which the lane is held, the block misses the bound. The window takes its heads one a cycle, so a head waits behind the
-items ahead of it, up to 15 one-byte items, and its decision then comes 20
-cycles after its first byte entered the window (the testbench's limits run
-reads KEY_DELAY 0x1405 there). The keyed documents of the review run read 14
-at most. A head waits longer while the window waits for input bytes.
+by that measure, which KEY_DELAY bits 15:8 report without the cycles in which
+the lane is held, the block misses the bound. The window takes its heads one a
+cycle, so a head waits behind the items ahead of it, up to 15 one-byte items,
+and its decision then comes 20 cycles after its first byte entered the window
+(the testbench's limits run reads KEY_DELAY 0x1405 there). The keyed documents
+of the review run read 14 at most. A head waits longer while the window waits
+for input bytes.
 
 Resets
 ------

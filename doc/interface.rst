@@ -278,12 +278,12 @@ A key that lies in one window with its head has its column decision within 7
 core cycles of the cycle in which its head becomes the window's first valid
 head, in every stretch of cycles in which the lane is not held. A lane is
 held by a ring table access, by a full record queue and while a lane-flushed
-record waits for room in the queue. The decision cycle is the cycle in which the
-lane registers the match result. Register KEY_DELAY reports the largest delay
-seen, under this definition and from the cycle in which the head's first
-byte entered the 16-byte window. The second count leaves out the cycles in
-which the lane is held. It takes only keys that lie in one window with their
-head, and no decision that met a held cycle.
+record waits for room in the queue. The decision cycle is the cycle in which
+the lane registers the match result. Register KEY_DELAY reports the largest
+delay seen, under this definition and from the cycle in which the head's
+first byte entered the 16-byte window. The count from the first byte leaves
+out the cycles in which the lane is held. KEY_DELAY takes only keys that lie
+in one window with their head, and no decision that met a held cycle.
 
 The window takes its heads one a cycle, so a head waits in the window for
 the items ahead of it. Behind 15 one-byte items it waits 15 cycles, and its
