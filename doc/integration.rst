@@ -443,11 +443,11 @@ from each pin to its synchronizer.
 ``laneN_tready`` stays low from the first ``fab_clk`` edge of a fab reset, and
 from the fourth ``fab_clk`` edge of a core reset until the table clear has
 ended. A lane-flushed record waits for room in its lane's record queue. While
-three wait, a further flush keeps ``laneN_tready`` low until records of that
-lane leave on ``col``. The column writer must
-discard a lane's open documents when it sees that lane's lane-flushed record.
-The cycle-level behaviour is specified in the docdec interface specification
-(Resets).
+three wait, a further flush keeps ``laneN_tready`` low until the merge takes
+records of that lane from the queue, as ``col`` takes beats. The column writer
+must discard a lane's open documents when it sees that lane's lane-flushed
+record. The cycle-level behaviour is specified in the docdec interface
+specification (Resets).
 
 Scan
 ----

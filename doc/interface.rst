@@ -377,7 +377,8 @@ column writer discards all open documents of that lane when it sees it. A
 lane-flushed record waits for room in the lane's record queue, which takes one
 while it holds fewer than four of its five entries. At most three records wait
 for room. While three wait, a further flush does not end, and
-``laneN_tready`` stays low, until records of that lane leave on ``col``.
+``laneN_tready`` stays low, until the merge takes records of that lane from
+the queue, as ``col`` takes beats.
 
 Column output
 -------------

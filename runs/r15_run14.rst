@@ -191,3 +191,28 @@ its second stage. The paths from the first to the second stages keep
 589.4 ps (lane 3), 672.5 ps (lane 1) and 705.1 ps (lane 0) of slack at SS,
 against 866.1 ps in lane 2, and every check passed. The flow does not keep a
 synchronizer's stages together, so the figures of a later layout may differ.
+
+When a held flush ends
+----------------------
+
+The documents of commit 674a174 said that while three lane-flushed records
+wait, a further flush holds ``laneN_tready`` low "until records of that lane
+leave on ``col``". That is false at the ports. The hold ends when the lane's
+record queue takes one of the waiting records, and the queue empties into the
+merge, which holds up to eight units in its slots besides its output and skid
+beats and takes records of every lane as ``col`` takes beats. So a flush can
+end while the lane's records are still inside the merge and no record of that
+lane has left on ``col``. This was read in the RTL, not seen in a new
+simulation: in ``rtl/lane_decoder.sv`` ``flush_hold`` is set while three
+records are owed, and one is written whenever the queue ``has_room``, which
+``rtl/record_queue.sv`` sets while the queue holds fewer than four of its five
+entries; the slots are in ``rtl/merge.sv``.
+
+The interface specification (Column records) and the integration notes
+(Resets) now say that the flush ends when the merge takes records of that
+lane from the queue, as ``col`` takes beats. No RTL, layout or test behaviour
+changed, only a comment in the testbench's ``flushes`` part. That part checks
+that ``lane0_tready`` stays low for 300 and then 100 ``core_clk`` cycles with
+``col_tready`` low while three records are owed, and that it rises within
+2,000 cycles once ``col_tready`` is high; it does not check which lane's
+records ``col`` took first.

@@ -1923,8 +1923,8 @@ module docdec_tb;
     $display("lane 0: %0d lane-flushed records for two flushes in a stall", counted[0]);
     if (counted[0] != 2) fail("lane 0 lane-flushed records do not match its flushes");
 
-    // Five resets. The third flush leaves three records owed, the fourth flush waits for one
-    // of them to leave, and the fifth reset falls within it.
+    // Five resets. The third flush leaves three records owed, the fourth flush waits until the
+    // record queue takes one of them, and the fifth reset falls within it.
     stall_lane(docs[0]);
     counted[1] = flush_records[0];
     restart_lane();
