@@ -246,5 +246,5 @@ floorplan and scan target check, and the negative tests of the project's own
 checks (abstract, floorplan, GDS layers, four-state reset), and the test of
 the shift-mode library copy (`flow/tech/shift_liberty.py`). `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On a clean checkout of
-commit 556e86d at 4 threads, with the machine otherwise idle, `.ci/run`
-passed 12 of 12 steps, whose times add to 1,937 s.
+commit def713f at 4 threads, with the machine otherwise idle, `.ci/run`
+passed 12 of 12 steps, whose times add to 1,813 s.
